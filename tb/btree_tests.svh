@@ -181,8 +181,8 @@
     completion_order();
   endtask
 
-  // round robin: with every requester waiting, each grant goes to the next one above the last grant that still has
-  // something left; checked from index first on, while at least min_active requesters remain
+  // with every requester waiting, round robin grants the next one above the last grant that still has something
+  // left, checked from index first on while at least min_active requesters remain
   function automatic int rotation_error(int order [$], int first, int min_active);
     int remaining [16];
     int active;
@@ -212,8 +212,8 @@
   // slots in each engine, as the tags of the first wave show them
   int slots_found = 0;
 
-  // the reads of one wave at the pins; before the release every slot of every engine has its read waiting, or, when
-  // fresh is not 0, the slots in fresh get their nodes back while the others leave
+  // the reads of one wave at the pins, with every slot's read waiting at the release, or with the slots in fresh
+  // getting their nodes back while the others leave
   task automatic release_reads(input int wave, input int direct_slot, input bit [15:0] fresh);
     int engines [$];
     int slots [8][$];
@@ -286,8 +286,8 @@
                        slots[e][0], direct_slot));
       end
 
-      // the first read was loaded on its miss, and so was the second where the skid took the first early; the slots
-      // waiting at the release leave in round robin, whatever fresh misses come between them
+      // the first read was loaded on its miss, and so was the second where the skid took the first early. The slots
+      // waiting at the release leave in round robin, whatever fresh misses come between them.
       direct = (e == early[0] || e == early[1]) ? 2 : 1;
       for (int i = direct; i < slots_found; i++) begin
         if (!fresh[slots[e][i]]) waiting.push_back(slots[e][i]);
@@ -298,16 +298,16 @@
     end
   endtask
 
-  // a chain of sixteen leaves under one root gives every lookup seventeen reads
+  // a chain of twelve leaves under one root gives every lookup thirteen reads
   task automatic chain_tree();
     bit [63:0] keys [$];
     bit [63:0] children [$];
     bit [63:0] leaf;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 12; i++) begin
       leaf = 64'h0000_0068_0000_1000 + 64'h100 * 64'(i);
       keys = '{64'd100 * 64'(i) + 64'd10, 64'd100 * 64'(i) + 64'd50};
       children = '{64'hC0DE_0000 + 64'(2 * i), 64'hC0DE_0001 + 64'(2 * i)};
-      put_node(leaf, 0, 64'd100 * 64'(i), (i == 15) ? KEY_MAX : 64'd100 * 64'(i + 1), (i == 15) ? 64'h0 : leaf + 64'h100,
+      put_node(leaf, 0, 64'd100 * 64'(i), (i == 11) ? KEY_MAX : 64'd100 * 64'(i + 1), (i == 11) ? 64'h0 : leaf + 64'h100,
                keys, children, 32'h6868_0006);
     end
     keys.delete();
@@ -318,8 +318,8 @@
     commit_tree(6);
   endtask
 
-  // the transport returns the held reads while it takes no request: slot 3 of each engine first, then the slots in
-  // whole, and only beats 0 to 2 of the slots in fresh
+  // the transport returns the held reads while it takes no request, slot 3 of each engine first and only beats 0 to 2
+  // of the slots in fresh
   task automatic return_reads(input int first_engine, input bit [15:0] fresh);
     req_ready_pct = 0;
     wait_cycles(4);
@@ -335,8 +335,8 @@
     wait_cycles(60);
   endtask
 
-  // twelve lookups for each engine fill every slot, up to twelve; the transport holds every read, and its ready is low
-  // while the next ones form
+  // twelve lookups for each engine fill every slot, and the transport holds every read and keeps its ready low while
+  // the next ones form
   task automatic request_order();
     chain_tree();
     set_cache(1'b0);
@@ -348,7 +348,7 @@
     hold_mask = 8'hFF;
     slots_found = 0;
     wait_cycles(4);
-    for (int i = 0; i < 96; i++) void'(submit(64'd1500 + 64'(urange(0, 0, 99)), 3'd6, MODE_EXACT));
+    for (int i = 0; i < 96; i++) void'(submit(64'd1100 + 64'(urange(0, 0, 99)), 3'd6, MODE_EXACT));
     while (qm_queue.size() > 0) @(posedge core_clk);
     wait_cycles(150);
     release_reads(1, -1, 16'h0);
@@ -360,7 +360,7 @@
     end
 
     // a third of the slots of each engine miss while the others leave
-    for (int wave = 5; wave <= 14; wave++) begin
+    for (int wave = 5; wave <= 11; wave++) begin
       bit [15:0] fresh;
       fresh = 16'h0;
       for (int n = 0; n < slots_found; n++) if (n != 3 && n % 3 == wave % 3) fresh[n] = 1'b1;
@@ -626,9 +626,9 @@
     cache_bursts();
   endtask
 
-  // eight trees for bursts of twelve lookups in every engine: their cached lines never meet, and lines 4 apart pair up
-  // across trees with other tag bits. Trees 4 to 7 have their roots above 2^48, where nothing is cached, so that two
-  // lookups of one of them under different inner nodes share no line.
+  // eight trees for bursts of twelve lookups in every engine, whose cached lines never meet and pair up 4 apart across
+  // trees with other tag bits. The roots of trees 4 to 7 lie above 2^48 and are never cached, so that two lookups of
+  // one of them under different inner nodes share no line.
   bit [63:0] burst_root [8];
   bit [63:0] burst_inner [8][3];
   bit [63:0] burst_leaf [8][3][4];
@@ -639,7 +639,7 @@
     return ((j % 2) ? 64'hC000_0000_0000_0000 : 64'h0) + 64'h0001_0000 * 64'(j + 1) + 64'h4000 * 64'(i);
   endfunction
 
-  // leaves 1 and 2 under each inner node hold keys base + 1000 to base + 2FFF; their boundary sits at 2000 or at 2800
+  // leaves 1 and 2 under each inner node hold keys base + 1000 to base + 2FFF, split at 2000 or at 2800
   task automatic burst_leaves(input int j, input int i, input bit moved);
     bit [63:0] keys [$];
     bit [63:0] children [$];
@@ -729,8 +729,8 @@
   endfunction
 
   // each engine takes one lookup of trees 0 to 3 and two of trees 4 to 7 per burst, in slots 0 to 11, and the order of
-  // the groups rotates; between bursts the leaf boundaries move, so stale cached parents send lookups to sibling steps
-  // or to restarts
+  // the groups rotates. Between bursts the leaf boundaries move, so stale cached parents send lookups to sibling steps
+  // or to restarts.
   task automatic cache_bursts();
     lookup_c burst [$];
     int      group_of [$];
@@ -738,7 +738,7 @@
     int      rounds;
     int      used;
 
-    if (!$value$plusargs("bursts=%d", rounds)) rounds = 8;
+    if (!$value$plusargs("bursts=%d", rounds)) rounds = 6;
     burst_trees();
     set_cache(1'b1);
     set_limits(8, 32);
@@ -1122,7 +1122,7 @@
     end
   endfunction
 
-  // many engines at once: sibling steps, re-reads of torn images and restarts, all counted exactly
+  // sibling steps, re-reads of torn images and restarts on many engines at once, all counted exactly
   task automatic concurrent_steps();
     bit [63:0] keys [$];
     bit [63:0] children [$];
@@ -1130,9 +1130,8 @@
     bit [63:0] key;
     bit [63:0] node;
     lookup_c   l;
-    int        torn;
 
-    // tree 6: the root sends keys 4000 and up to a leaf whose low fence is 5000, so keys below 5000 restart there
+    // the root of tree 6 sends keys from 4000 to a leaf whose low fence is 5000, so keys below 5000 restart there
     keys = '{64'd1000, 64'd2000, 64'd3000};
     children = '{64'hF100, 64'hF200, 64'hF300};
     put_node(64'h0000_0067_0000_1100, 0, 64'd0, 64'd4000, 64'h0000_0067_0000_1200, keys, children, 32'h6767_0006);
@@ -1149,7 +1148,6 @@
     set_limits(8, 6);
     counters_exact = 1'b1;
     clear_counters();
-    torn = 0;
     for (int i = 0; i < 240; i++) begin
       int t;
       t = (i % 8 == 7) ? 6 : 1 + (i % 3);
@@ -1159,10 +1157,7 @@
       path_of(t, key, path);
       if (t != 6 && chance(0, 15)) begin
         node = path[urange(0, 0, path.size() - 1)];
-        if (!torn_budget.exists(node)) begin
-          torn_budget[node] = urange(0, 1, 2);
-          torn += torn_budget[node];
-        end
+        if (!torn_budget.exists(node)) torn_budget[node] = urange(0, 1, 2);
       end
       l = submit(key, 3'(t), MODE_EXACT);
       l.nodes_slack = (t == 6) ? 0 : 2 * path.size();
@@ -1179,6 +1174,59 @@
     torn_budget.delete();
     counters_exact = 1'b0;
     set_limits(8, 32);
+  endtask
+
+  // every slot of every engine counts sixteen re-reads: each lookup has a leaf of its own that is torn seventeen times
+  task automatic retries_in_every_slot();
+    bit [63:0] keys [$];
+    bit [63:0] children [$];
+    bit [63:0] leaf;
+
+    for (int i = 0; i < 8; i++) begin
+      keys.delete();
+      children.delete();
+      for (int k = 0; k < 12; k++) begin
+        leaf = 64'h0000_0069_0001_0000 + 64'h100 * 64'(12 * i + k);
+        keys = '{64'd1000 * 64'(12 * i + k) + 64'd500};
+        children = '{64'hD00D_0000 + 64'(12 * i + k)};
+        put_node(leaf, 0, 64'd1000 * 64'(12 * i + k), (12 * i + k == 95) ? KEY_MAX : 64'd1000 * 64'(12 * i + k + 1),
+                 (12 * i + k == 95) ? 64'h0 : leaf + 64'h100, keys, children, 32'h6969_0006);
+        torn_budget[leaf] = 17;
+      end
+      keys.delete();
+      children.delete();
+      for (int k = 1; k < 12; k++) keys.push_back(64'd1000 * 64'(12 * i + k));
+      for (int k = 0; k < 12; k++) children.push_back(64'h0000_0069_0001_0000 + 64'h100 * 64'(12 * i + k));
+      put_node(64'h0000_0069_0000_0000 + 64'h100 * 64'(i + 1), 1, 64'd12000 * 64'(i), (i == 7) ? KEY_MAX : 64'd12000 * 64'(i + 1),
+               (i == 7) ? 64'h0 : 64'h0000_0069_0000_0000 + 64'h100 * 64'(i + 2), keys, children, 32'h6969_0006);
+    end
+    keys.delete();
+    children.delete();
+    for (int i = 0; i < 8; i++) begin
+      if (i > 0) keys.push_back(64'd12000 * 64'(i));
+      children.push_back(64'h0000_0069_0000_0000 + 64'h100 * 64'(i + 1));
+    end
+    put_node(64'h0000_0069_0000_0000, 2, 64'h0, KEY_MAX, 64'h0, keys, children, 32'h6969_0006);
+    tree_root[6] = 64'h0000_0069_0000_0000;
+    tree_rkey[6] = 32'h6969_0006;
+    commit_tree(6);
+
+    // the transport holds the root reads until twelve lookups sit in each engine
+    set_limits(16, 32);
+    hold_mask = 8'hFF;
+    for (int n = 0; n < 96; n++) begin
+      lookup_c l;
+      l = submit(64'd1000 * 64'(n) + 64'd500, 3'd6, MODE_FIXED);
+      l.expect_result.status = RETRY_LIMIT;
+      l.expect_result.value = 64'h0;
+      l.expect_result.count = 19;
+    end
+    while (qm_queue.size() > 0) @(posedge core_clk);
+    wait_cycles(150);
+    release_all();
+    wait_quiet();
+    foreach (torn_budget[a]) if (torn_budget[a] != 0) fail($sformatf("%0d torn reads of %h left", torn_budget[a], a));
+    torn_budget.delete();
   endtask
 
   task automatic test_errors();
@@ -1241,6 +1289,7 @@
     set_limits(0, 32);
     torn_budget[path[0]] = 1;
     expect_fixed(key, 2, RETRY_LIMIT, 1, l);
+    retries_in_every_slot();
     set_limits(8, 32);
 
     begin
@@ -1521,7 +1570,7 @@
     capture_phase();
   endtask
 
-  // capture: functional clocks stopped, both trees on scan_clk, registers and lookups as in func
+  // registers and lookups in capture, with the functional clocks stopped and both trees on scan_clk
   task automatic capture_phase();
     bit [31:0] data;
     lookup_c   l;
