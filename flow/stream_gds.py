@@ -14,6 +14,9 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
+# the placement blockages are the flow's halos; one reaches past the die at the east edge, and a merge into the top
+# refuses a layout larger than its abstract
+lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 layout = pya.Layout()

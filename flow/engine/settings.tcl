@@ -34,8 +34,10 @@ set scan_flops {
 set place_density 0.62
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# the base Vt, with the strongest sizes too: the tree then needs fewer levels, and the latest register came 36 ps
+# earlier at the clock tree stage (331 against 367 ps at SS)
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 30
 # flat timing across the levels reads hold in the partition 4 to 6 ps worse than alone
 set hold_margin 5
