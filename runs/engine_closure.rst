@@ -32,3 +32,30 @@ DRC, LVS                        pass          pass
 
 Run 1 was whole; the reruns took the logic, function, timing, layout and deck groups on the layout of their time,
 and the last one electrical and slack on e5. The record check was not run with --record, so it stays open.
+
+e6 and e7: the partition's clock latency
+-----------------------------------------
+
+The block's insertion target (500 ps from ``core_clk`` at SS) leaves the partition about 250 ps, and e5's tree
+took 358 to 396 ps to the flops: seven cells from the clock pin, 45 to 65 ps each in RVT at SS, with a clock gate
+in the middle. Two trees were built from the same placement (the own check ``own-layout-engine`` on each final
+database; the clock tree stage's worst latency in brackets):
+
+==============================  ==================  =========================  ==========================
+Run (commit)                    e5 (129b0c2)        e6 (not committed)         e7 (3e2f2ca)
+==============================  ==================  =========================  ==========================
+clock buffers                   BUFx4/8/12 RVT      BUFx4/8/12/16f SLVT        BUFx4/8/12f/16f/24 RVT
+insertion at SS                 395.5 ps (367.0)    258.3 ps (253.3)           338.2 ps (331.2)
+skew across 8,525 flops         37.8 ps             34.7 ps                    43.4 ps
+memory clock pins               378.1 to 398.2 ps   232.5 to 252.1 ps          320.5 to 372.6 ps
+setup at the ECO stage          +77.0 ps            +33.6 ps                   +64.1 ps
+==============================  ==================  =========================  ==========================
+
+The plan's base Vt for flops and clock buffers is RVT, and the cell audit fails e6 on it (``clock tree cell off
+the base Vt``), so e6 was dropped. e7 keeps RVT and gives the tree builder the strongest sizes, so that it needs
+fewer levels; a second trial with larger sink clusters (40 sinks, 60 um) reached 341.6 ps at the tree stage and
+was not taken.
+
+The whole sign-off of e7 (``signoff run signoff/btree_engine.toml --record``) passed 27 checks and failed only
+``record``, on the pending row that the run itself made stale; that row is gone and ``runs/signoff.csv`` holds
+the run's figures: setup +75.5 ps, hold +10.7 ps, cell area 5,779.9 um2, 23,844 synthesized cells.
