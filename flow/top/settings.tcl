@@ -41,6 +41,9 @@ set scan_flops {
 # placement
 set place_density 0.60
 set bridge_buffer BUFx6f_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
+# rows along each partition edge that hold the drivers of the column broadcasts
+set column_driver_rows 40
 
 # clock tree
 # trunk, branch, pin and drop buffers are placed by script and the tree builder works below the taps; the
@@ -54,9 +57,13 @@ set clock_delay_cell BUFx4_ASAP7_75t_R
 set clock_stage_delay 34
 set clock_gate_cell ICGx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# the buffer at each clock port, ahead of the clock muxes
+set clock_port_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M7
 set clock_max_skew 25
 set hold_margin 5
+# after routing, on extracted wires: sign-off read fast-corner hold 11 ps worse than the flow's last estimate (t2)
+set eco_hold_margin 10
 set hold_buffer_percent 40
 
 # routing

@@ -9,6 +9,7 @@ TOP_CELL_DIR ?= build/btree_engine/cells
 TOP_RTL = $(sort $(wildcard rtl/top/*.v)) $(addprefix rtl/common/,clock_gate.v clock_mux.v reset_sync.v sync_cell.v)
 TOP_SDC_FUNC = constraints/btree_top_func.sdc
 TOP_SDC_SHIFT = constraints/btree_top_shift.sdc
+TOP_SDC_CAPTURE = constraints/btree_top_capture.sdc
 TOP_VIEWS = $(TOP_ENGINE_VIEWS)/btree_engine.func.SS.lib $(TOP_ENGINE_VIEWS)/btree_engine.func.FF.lib $(TOP_ENGINE_VIEWS)/btree_engine.lef
 TOP_COMMON = flow/common.tcl flow/top/settings.tcl flow/top/top.tcl flow/dont_use_flow.txt $(TOP_SDC_FUNC) $(FLOW_HOOKS) $(TOP_VIEWS)
 
@@ -32,10 +33,10 @@ TOP_LAYOUT_ENV = BUILD_DIR=$(TB) DESIGN=$(TOP) \
 	LIB_FILES="$(LIBS_SS) $(TOP_ENGINE_VIEWS)/btree_engine.func.SS.lib" \
 	FAST_LIB_FILES="$(LIBS_FF) $(TOP_ENGINE_VIEWS)/btree_engine.func.FF.lib" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_ENGINE_VIEWS)/btree_engine.lef" \
-	SDC_FILE=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) DONT_USE_FILES="$(TOP_CELL_DIR)/dont_use.txt flow/dont_use_flow.txt" THREADS=$(TOP_THREADS)
+	SDC_FILE=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) TOP_SDC_CAPTURE=$(TOP_SDC_CAPTURE) DONT_USE_FILES="$(TOP_CELL_DIR)/dont_use.txt flow/dont_use_flow.txt" THREADS=$(TOP_THREADS)
 
-# $(call top_stage,SCRIPT,LOG)
-top_stage = @echo "$(TOP) $(2): $(1)"; mkdir -p $(TB)/logs; $(TOP_LAYOUT_ENV) $(PNR_RUN) $(PNR_LOG) $(TB)/logs/$(2).log $(1) > /dev/null \
+# $(call top_stage,SCRIPT,LOG[,ENVIRONMENT])
+top_stage = @echo "$(TOP) $(2): $(1)"; mkdir -p $(TB)/logs; $(TOP_LAYOUT_ENV) $(3) $(PNR_RUN) $(PNR_LOG) $(TB)/logs/$(2).log $(1) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' $(TB)/logs/$(2).log | tail -5; exit 1; }
 
 # synthesis: the partitions stay instances of the hardened block, timed by its slow view
@@ -63,6 +64,8 @@ $(eval $(call top_signature,$(TB)/scan.sig,flow/top/scan_swap.tcl flow/scan.tcl 
 $(eval $(call top_signature,$(TB)/place.sig,flow/top/place.tcl flow/scan.tcl $$(TOP_COMMON),))
 $(eval $(call top_signature,$(TB)/cts.sig,flow/top/cts.tcl flow/top/shift_hold.tcl $$(TOP_SDC_SHIFT) $$(TOP_COMMON),))
 $(eval $(call top_signature,$(TB)/route.sig,flow/top/route.tcl $$(TOP_COMMON),))
+$(eval $(call top_signature,$(TB)/balance.sig,flow/top/balance.tcl $$(TOP_COMMON),))
+$(eval $(call top_signature,$(TB)/eco.sig,flow/top/eco.tcl $$(TOP_SDC_SHIFT) $$(TOP_SDC_CAPTURE) $$(TOP_COMMON),))
 
 $(TB)/2_floorplan.odb: $(TB)/1_synth.v $(TB)/floorplan.sig
 	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
@@ -86,12 +89,20 @@ $(TB)/7_cts.odb: $(TB)/6_place.odb $(TB)/cts.sig
 $(TB)/8_route.odb: $(TB)/7_cts.odb $(TB)/route.sig
 	$(call top_stage,flow/top/route.tcl,8_route)
 
+# the routed tree balanced again on extracted wires
+$(TB)/8_balance.odb: $(TB)/8_route.odb $(TB)/balance.sig
+	$(call top_stage,flow/top/balance.tcl,8_balance)
+
+# a timing round on the routed top, every mode at both corners at once
+$(TB)/9_eco.odb: $(TB)/8_balance.odb $(TB)/eco.sig
+	$(call top_stage,flow/top/eco.tcl,9_eco,ECO_FROM=8_balance ECO_TO=9_eco ECO_STRIP_HOLD=1)
+
 # GDS: the routed top with the cells' and the partitions' layouts in place of their abstracts
 TOP_PARTITION_GDS ?= build/btree_engine/final.gds
 TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TB)/final.def: $(TB)/8_route.odb
-	cp $(TB)/8_route.def $@
+$(TB)/final.def: $(TB)/9_eco.odb
+	cp $(TB)/9_eco.def $@
 
 $(eval $(call top_signature,$(TB)/gds.sig,flow/top/merge_gds.py $$(TOP_PARTITION_GDS),))
 
@@ -103,13 +114,15 @@ $(TB)/final.gds: $(TB)/final.def $(TB)/gds.sig
 	-rd gds="$(TOP_CELL_GDS) $(TOP_PARTITION_GDS)" -rd out=$@ -r flow/top/merge_gds.py \
 	> $(TB)/logs/9_gds.log 2>&1 && test -s $@ || { tail -5 $(TB)/logs/9_gds.log; rm -f $@; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-balance top-eco top-final
 top-synth: $(TB)/1_synth.v
 top-floorplan: $(TB)/3_tapcell.odb
 top-pdn: $(TB)/4_pdn.odb
 top-place: $(TB)/6_place.odb
 top-cts: $(TB)/7_cts.odb
 top-route: $(TB)/8_route.odb
+top-balance: $(TB)/8_balance.odb
+top-eco: $(TB)/9_eco.odb
 top-final: $(TB)/final.gds
 
 # a picture of a stage's layout: drawn fine enough that the cells show, then scaled down

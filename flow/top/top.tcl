@@ -80,15 +80,15 @@ proc scan_synchronizer_heads {} {
     return $heads
 }
 
-# the column registers broadcast to the two partitions of their column, the far one over the near one, where
-# no buffer can stand; those nets stay single unbuffered wires, and the cell that drives each one and the
-# register that feeds it are put at the near partition's pin, since placement alone may leave them far along
-# the strip or at the far end of the run
-proc hold_column_nets {} {
+# the broadcasts that reach the two partitions of a column: nets of one driver and two partition pins of the same
+# column, on the partitions' north or south edges
+proc column_nets {} {
     set block [ord::get_db_block]
-    set inset [expr {round(1.0 * [$block getDefUnits])}]
-    set held 0
+    set found {}
     foreach net [$block getNets] {
+        if {[llength [$net getITerms]] != 3 || [llength [$net getBTerms]]} {
+            continue
+        }
         set pins {}
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -100,18 +100,40 @@ proc hold_column_nets {} {
                 lappend pins $engine $iterm
             }
         }
-        if {[llength [$net getITerms]] != 3 || [llength $pins] != 4
-            || [lindex $pins 0] % 4 != [lindex $pins 2] % 4 || $driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        if {[llength $pins] != 4 || [lindex $pins 0] % 4 != [lindex $pins 2] % 4 || $driver eq "NULL"
+            || [[$driver getMaster] isBlock]} {
             continue
         }
+        # the edge of the pin tells the strip that drives it
+        set pin [lindex $pins 1]
+        set box [[$pin getInst] getBBox]
+        lassign [$pin getAvgXY] found_xy x y
+        set to_north [expr {abs($y - [$box yMax])}]
+        set to_south [expr {abs($y - [$box yMin])}]
+        if {min($to_north, $to_south) > [$block getDefUnits]} {
+            continue
+        }
+        set north [expr {$to_north < $to_south}]
+        set near [lindex $pins [expr {([lindex $pins 0] < 4) == $north ? 1 : 3}]]
+        lappend found $net $driver $near $north
+    }
+    return $found
+}
+
+# the column broadcasts cross the near partition to the far one, where no buffer can stand; those nets stay single
+# unbuffered wires, and the cell that drives each one, the buffers and inverters before it and the column register
+# that feeds them are put at the near partition's pin, since placement alone may leave them far along the strip
+proc hold_column_nets {} {
+    set block [ord::get_db_block]
+    set inset [expr {round(1.0 * [$block getDefUnits])}]
+    set ::column_drivers {}
+    set held 0
+    foreach {net driver near north} [column_nets] {
         $net setDoNotTouch 1
         incr held
-
-        # the near partition is the one on the driver's side of the die; the driver, the buffers and inverters
-        # before it and the register that feeds them all go to its pin
         set chain [list $driver]
         set source $driver
-        while {![regexp {\.column\\?\[} [$source getName]] && [llength $chain] < 12} {
+        while {[regexp {^(BUF|INV)} [[$source getMaster] getName]] && [llength $chain] < 12} {
             set input NULL
             foreach iterm [$source getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -122,24 +144,173 @@ proc hold_column_nets {} {
                 break
             }
             set source [$input getInst]
-            lappend chain $source
-            if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+            if {[[$source getMaster] isBlock]} {
+                break
+            }
+            # a cell that is neither a buffer nor a column register stays where placement put it
+            if {[regexp {^(BUF|INV)} [[$source getMaster] getName]] || [regexp {\.column\\?\[} [$source getName]]} {
+                lappend chain $source
+            } else {
                 break
             }
         }
-        if {![regexp {\.column\\?\[} [$source getName]]} {
-            continue
-        }
-        set north [regexp {^u_response_router} [$source getName]]
-        set near [lindex $pins [expr {[lindex $pins 0] < 4 == $north ? 1 : 3}]]
         set box [[$near getInst] getBBox]
         lassign [$near getAvgXY] found x y
         set y [expr {$north ? [$box yMax] + $inset : [$box yMin] - $inset - [[$driver getMaster] getHeight]}]
         foreach inst $chain {
             $inst setLocation $x $y
         }
+        lappend ::column_drivers $driver $near $north $x
     }
     puts "column nets held unbuffered: $held"
+}
+
+# the drivers of the held column nets get fixed sites in a band of rows along their near partition's edge, each as
+# close to its pin's x as the band allows: the legalizer alone spread dense runs of them 20 to 45 um along the
+# strip, and that run on the lower layers took the far pins over their slew limit (t2)
+proc place_column_drivers {band_rows} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set site_width [[lindex [$block getRows] 0] getSpacing]
+    set gap [expr {round($::partition_halo * $units)}]
+
+    # the fixed cells in the rows, by row origin
+    set fixed [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    set groups [dict create]
+    foreach {driver near north x} $::column_drivers {
+        dict lappend groups [list [[$near getInst] getName] $north] [list $x $driver]
+    }
+    set worst 0.0
+    set placed 0
+    dict for {key members} $groups {
+        lassign $key name north
+        set box [[$block findInst $name] getBBox]
+        # the band: the first rows beyond the halo, nearest first
+        set band {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMax] < [$box xMin] || [$row_box xMin] > [$box xMax]} {
+                continue
+            }
+            if {$north && [$row_box yMin] >= [$box yMax] + $gap} {
+                lappend band [list [$row_box yMin] $row]
+            } elseif {!$north && [$row_box yMax] <= [$box yMin] - $gap} {
+                lappend band [list [expr {-[$row_box yMin]}] $row]
+            }
+        }
+        set band [lrange [lsort -integer -index 0 $band] 0 [expr {$band_rows - 1}]]
+        if {[llength $band] < $band_rows} {
+            error "column drivers: [llength $band] rows beside $name"
+        }
+        # occupied spans of each row, kept sorted
+        set taken [dict create]
+        foreach entry $band {
+            set row [lindex $entry 1]
+            set y [[$row getBBox] yMin]
+            dict set taken $y [lsort -integer -index 0 [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]]
+        }
+        foreach member [lsort -integer -index 0 $members] {
+            lassign $member pin_x driver
+            set width [[$driver getMaster] getWidth]
+            set best ""
+            foreach entry $band {
+                set row [lindex $entry 1]
+                set row_box [$row getBBox]
+                set y [$row_box yMin]
+                set origin [$row_box xMin]
+                set want [expr {$origin + round(double($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
+                # the free gaps of the row, and the place in each nearest the wanted one
+                set start [$row_box xMin]
+                foreach span [concat [dict get $taken $y] [list [list [$row_box xMax] [$row_box xMax]]]] {
+                    lassign $span from to
+                    if {$from - $start >= $width} {
+                        set place [expr {min(max($want, $start), $from - $width)}]
+                        set place [expr {$origin + (($place - $origin) / $site_width) * $site_width}]
+                        if {$place < $start} {
+                            set place [expr {$place + $site_width}]
+                        }
+                        if {$place + $width <= $from} {
+                            set cost [expr {abs($place - $want)}]
+                            if {$best eq "" || $cost < [lindex $best 0]} {
+                                set best [list $cost $place $row]
+                            }
+                        }
+                    }
+                    set start [expr {max($start, $to)}]
+                }
+            }
+            if {$best eq ""} {
+                error "column drivers: no room beside $name for [$driver getName]"
+            }
+            lassign $best cost place row
+            set y [[$row getBBox] yMin]
+            $driver setOrient [$row getOrient]
+            $driver setLocation $place $y
+            $driver setPlacementStatus FIRM
+            $driver setDoNotTouch 1
+            dict set taken $y [lsort -integer -index 0 [concat [dict get $taken $y] [list [list $place [expr {$place + $width}]]]]]
+            set worst [expr {max($worst, double($cost) / $units)}]
+            incr placed
+        }
+    }
+    puts [format "column drivers placed: %d, furthest %.2f um from its pin" $placed $worst]
+}
+
+# ports that buffer_ports leaves: the clock inputs, and the inputs that the constraints hold constant; each gets a
+# buffer of its own at its pin
+proc buffer_remaining_ports {clock_master master} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inset [expr {round(2.0 * [$block getDefUnits])}]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {![llength $loads]} {
+            continue
+        }
+        set buffered 1
+        foreach iterm $loads {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength $loads] > 1} {
+                set buffered 0
+            }
+        }
+        if {$buffered} {
+            continue
+        }
+        set name [$bterm getName]
+        set clock [expr {$name in {core_clk fab_clk scan_clk}}]
+        set cell [[ord::get_db] findMaster [expr {$clock ? $clock_master : $master}]]
+        set buffer [odb::dbInst_create $block $cell port_buffer_$name]
+        set inner [odb::dbNet_create $block port_net_$name]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        if {$clock} {
+            $inner setSigType CLOCK
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "ports buffered by hand: $added"
 }
 
 # the RTL reads only the low bits of qm_req_data and ahb_haddr and leaves hburst, hprot and htrans[0] open;
