@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Writes the supply feed points of the top for sign-off's [power] table: one point a bump, bumps of each rail on
-# a square pitch, the VDD and VSS grids offset by half a pitch in both directions, each point moved onto the
-# nearest M9 strap of its rail in the DEF.
+# Writes the supply feed points of the top for sign-off's [power] table: bumps of each rail on a square pitch, the
+# VDD and VSS grids offset by half a pitch in both directions, each bump moved onto the nearest M9 strap of its rail
+# in the DEF, and fed along that strap wherever the bump's pad covers it (one point a micron step), since a pad
+# contacts the strap under it over its whole width rather than at one point.
 
 import argparse
 import re
@@ -30,6 +31,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one rail, um")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pad", type=float, default=0.0, help="side of a bump's pad, um; 0 feeds one point a bump")
+    parser.add_argument("--step", type=float, default=2.0, help="distance of the feed points under a pad, um")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text(errors="replace")
@@ -49,7 +52,12 @@ def main():
             x = x0 + offset
             while x < x1:
                 nearest = min(rails[net], key=lambda strap: abs(strap - x))
-                points.append(f'["{args.layer}", {nearest:.3f}, {y:.3f}]')
+                count = int(args.pad // args.step) + 1 if args.pad > 0 else 1
+                first = y - (count - 1) * args.step / 2
+                for index in range(count):
+                    feed = first + index * args.step
+                    if y0 < feed < y1:
+                        points.append(f'["{args.layer}", {nearest:.3f}, {feed:.3f}]')
                 x += pitch
             y += pitch
         print(f"sources.{net} = [{', '.join(points)}]")

@@ -9,7 +9,7 @@ OWN_ENGINE_DB ?= $(OWN_ENGINE_BUILD)/$(OWN_ENGINE_STAGE).odb
 OWN_ENGINE_NETLIST ?= $(OWN_ENGINE_BUILD)/$(OWN_ENGINE_STAGE).v
 OWN_ENGINE_PLACED ?= $(OWN_ENGINE_BUILD)/6_place.def
 OWN_TOP_BUILD ?= build/btree_top
-OWN_TOP_STAGE ?= 8_route
+OWN_TOP_STAGE ?= 9_eco
 OWN_TOP_DB ?= $(OWN_TOP_BUILD)/$(OWN_TOP_STAGE).odb
 OWN_TOP_NETLIST ?= $(OWN_TOP_BUILD)/$(OWN_TOP_STAGE).v
 OWN_TOP_SPEF ?= $(OWN_TOP_BUILD)/$(OWN_TOP_STAGE).spef
@@ -40,7 +40,8 @@ OWN_CORNERS = --corner SS $(LIBS_SS) $(MACRO_LIBS) --corner FF $(LIBS_FF) $(MACR
 OWN_TOP_MODES = --mode func constraints/btree_top_func.sdc --mode shift constraints/btree_top_shift.sdc \
 	--mode capture constraints/btree_top_capture.sdc
 
-OWN_CHECKS = own-scan-engine own-scan-top own-reset-engine own-reset-top own-layout-engine own-layout-top own-flat-timing
+OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
+	own-layout-engine own-layout-top own-flat-timing
 
 .PHONY: own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS)
 own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS): THREADS = $(OWN_THREADS)
@@ -67,6 +68,20 @@ own-engine-parasitics:
 
 own-top-current:
 	@$(call own_current,$(OWN_TOP_DB),$(OWN_TOP_NETLIST) $(OWN_TOP_SPEF))
+
+# removed-cell instances and the SLVT share at every stage, from the synthesized netlist to the final database
+OWN_ENGINE_STAGES = 1_synth.v 6_place.def 7_cts.def 8_route.def 9_eco.def final.def
+OWN_TOP_STAGES = 1_synth.v 6_place.def 7_cts.def 8_route.def 8_balance.def 9_eco.def
+own_cells = failed=0; for file in $(1); do \
+	  test -s $$file || { echo "FAIL no $$file"; failed=1; continue; }; \
+	  python3 scripts/cell_audit.py --cells $(CELL_DIR) $(2) $$file || failed=1; \
+	done; exit $$failed
+
+own-cells-engine:
+	@$(call own_cells,$(addprefix $(OWN_ENGINE_BUILD)/,$(OWN_ENGINE_STAGES)),)
+
+own-cells-top:
+	@$(call own_cells,$(addprefix $(OWN_TOP_BUILD)/,$(OWN_TOP_STAGES)),--macros btree_engine)
 
 # scan shift through every chain
 own-scan-engine:

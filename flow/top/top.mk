@@ -184,10 +184,11 @@ top-test-checks:
 		--lefs tests/cases/top_floorplan_partition.lef 2>&1); status=$$?; echo "$$out" | tail -5; \
 	test $$status -eq 1 && echo "$$out" | grep -q 'FAIL u_engine5 in orientation FS' || { echo "expected a failure naming u_engine5"; exit 1; }
 
-# supply feed points for sign-off's [power] table, at the bump pitch of the integration notes
+# supply feed points for sign-off's [power] table, at the bump pitch and pad size of the integration notes
 TOP_BUMP_PITCH = 50
+TOP_BUMP_PAD = 16
 $(TB)/power_sources.toml: $(TB)/4_pdn.odb scripts/top_power_sources.py
-	python3 scripts/top_power_sources.py --def $(TB)/4_pdn.def --pitch $(TOP_BUMP_PITCH) > $@
+	python3 scripts/top_power_sources.py --def $(TB)/4_pdn.def --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) > $@
 
 .PHONY: top-power-sources
 top-power-sources: $(TB)/power_sources.toml
