@@ -17,7 +17,19 @@ e4     b6d7d6e    scan re-order after the tree             final     +62.2      
 e5     129b0c2    re-order dropped, BUFx12f on tied pins   final     +77.0      0         +12.5     0     13,093 um2, 55%
 t1     5f1e776    first top, old partition views           routed    -64.6      -7,447    +1.0      0     192 edges over
 t2     40e5d06    new views, column clock branches         routed    +3.1       0         +12.6     0     71.5% of the core
+e6     --         SLVT clock buffers (dropped: base Vt)    ECO       +33.6      0         +11.4     0     12,914 um2, 54%
+e7     3e2f2ca    strongest RVT clock buffers              ECO       +64.1      0         +10.9     0     13,169 um2, 55%
+e7     3e2f2ca    (whole sign-off: SIGNOFF PASS)           sign-off  +75.5      0         +10.7     pass  5,779.9 um2 cells
+t3     --         driver band, port buffers, balance       ECO       -3.4       -13.0     -11.9     0     sign-off -44.5 / -42.8
+t4     --         double width on every column net         GR        stopped    --        --        --    3 edges over on M7
+t5     --         aim raised to the latest gate            ECO       -13.5      -66.1     -24.6     0     72% of the core
+t6     --         aim at the partitions' latency           ECO       +2.5       0         -26.4     0     sign-off -28.5 / -13.8
+t7     d15702c    column nets widened from 200 ps          ECO       +3.2       0         -26.3     0     202,355 um2, 72%
+t7     d15702c    (whole sign-off)                         sign-off  -28.8      -10,940   -13.8     10    see top_closure.rst
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
-Records: ``engine_closure.rst`` (e1 to e5), ``top_first_pass.rst`` (t1, t2), ``function.rst`` (bench, coverage
-and mutants). ``runs/signoff.csv`` is not written yet (see signoff/pending).
+Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
+commit. Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all with free tracks.
+Records: ``engine_closure.rst`` (e1 to e7), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t7),
+``function.rst`` (bench, coverage and mutants). ``signoff.csv`` holds the figures of the last whole runs with
+``--record`` (e7, t7); ``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of those runs.

@@ -1,0 +1,119 @@
+Top closure (t3, t4)
+====================
+
+t3 and t4 build the top against the partition views of e7 (commit 3e2f2ca). Figures are from the flow's reports
+of each stage (SS unless named) and from ``signoff run signoff/btree_top.toml --only slack,electrical,clocks``
+where marked as sign-off.
+
+t3: column drivers, port buffers, a routed-tree balance and the timing rounds after routing
+------------------------------------------------------------------------------------------
+
+**Column drivers.** In t2 the legalizer had spread dense runs of the column broadcasts' drivers 20 to 45 um along
+the strip, and the far partitions' pins saw up to 0.51 ns of slew. Two faults lay behind it: nets whose source was
+no column register were held unbuffered but their drivers never moved (``disp_root_write``, ``disp_invalidate``),
+and the legalizer moved the rest. t3 gives each driver a fixed site in a band of 40 rows along its near
+partition's edge, in the order of its pin; the furthest sits 1.89 um from its pin. Sign-off then found 6 of the
+2,800 far pins over their limit (worst 0.359 ns against 0.315), all with the driver at the pin's x.
+
+**Port buffers.** ``buffer_ports`` put 631 input and 276 output buffers on the ports, and the clock ports each got
+a BUFx12f ahead of their muxes (t2: 92 ports without a buffer).
+
+**The routed tree.** The tree stage balances on estimated wires. Read on the extracted routing, the top's
+registers spread from 626 to 773 ps at SS against 617 to 655 ps at the tree stage; the clock gates of the root
+table came 100 to 120 ps late, at the end of a 300 um plain wire from their feeder in the row channel. A new stage
+(``8_balance``) measures every group on extracted wires and adds or drops delay stages in two rounds; the aim is
+the latest partition pin plus the partitions' own latency, or later where a gate that has dropped all but its
+first stage still comes later. After it the top's registers lay within 20 ps of the aim of 749.6 ps, and the
+partition pins were delayed to match.
+
+**Timing rounds after routing.** Repairing hold one mode at a time broke functional setup: the test modes' hold
+repair padded shared input paths without seeing functional setup (func setup -91.6 ps after the rounds). The
+round now runs every mode at both corners at once (one scene per mode and corner), after taking out the 9,848 hold
+buffers that the earlier stages had set against the unbalanced tree: 10,435 went back in, and the flow ended at
+setup -3.4 ps and hold -11.9 ps, on paths from ``rdma_req_ready`` where both bind.
+
+**Sign-off of t3** (slack, electrical, clocks; ``build/signoff/top_t3``):
+
+============================  =======================================================================
+check                         result
+============================  =======================================================================
+slew                          34 pins over at SS: ``test_mode`` unbuffered across the die (5.48 ns at
+                              the fab clock mux), the feeder of the root-table gates (0.387 ns), 6 far
+                              column pins (up to 0.359 ns)
+setup func SS                 -44.5 ps, 667 endpoints on port paths; the mux that ``test_mode``
+                              selects passed its 5.48 ns edge on as 0.156 ns at its output, which put
+                              the reference register's clock about 50 ps later than the flow saw
+hold shift and capture        -42.8 ps at SS from ``rdma_req_ready`` to the read arbiter's pointer
+============================  =======================================================================
+
+t4: the remedies
+----------------
+
+- ``repair_design -case_ports`` at placement gives ``test_mode`` a buffer tree.
+- The clock gates' feeder stands amid its gates, so that the long run is the branch's, under its rule.
+- The column broadcasts route at double width (a non-default rule), halving the resistance of the run across the
+  near partition.
+- The timing round after routing repairs slew and capacitance too (``repair_design``) before setup and hold.
+
+t4 stopped: the rule on every column net
+-----------------------------------------
+
+Giving all 2,800 column broadcasts the double-width rule at routing took global routing 854 s; the router dropped
+the rule on more than 1,000 of them for congestion and still left 3 gcell edges over their tracks on M7 above the
+partitions. The run was stopped there. The gates' feeder amid its gates (the other remedy of t4) made the branches
+longer and the partition pins 70 ps apart, and was taken back. t5 onwards widen only the nets whose far pin comes
+near its limit, in the timing round after routing.
+
+t5 to t7: the aim of the routed-tree balance, and the last round
+-----------------------------------------------------------------
+
+=====  ==========================================================  =========  =========  ============================
+Run    What changed                                                flow WNS   flow hold  sign-off
+=====  ==========================================================  =========  =========  ============================
+t5     the gates' first stage moved to the corner of its run;      -13.5 ps   -24.6 ps   not run
+       the aim raised to the latest gate (783 ps)
+t6     the aim held at the partitions' (680 ps), late gates left   +2.5 ps    -26.4 ps   setup -28.5, hold -13.8 ps,
+       late; 6 column nets widened (aim 260 ps)                                          4 far pins over slew
+t7     column nets widened from 200 ps of slew (246 nets)          +3.2 ps    -26.3 ps   whole run, below
+=====  ==========================================================  =========  =========  ============================
+
+Raising the aim to the latest gate cost every port path: the derates take a tenth of the clock latency from each
+side of an input's window. Holding it at the partitions' leaves the root table's and some column gates up to 85 ps
+late, and the inputs into their registers need that much more hold padding in the test modes.
+
+The flow's timing and sign-off's differ on the port paths by about 30 ps (t6: flow +2.5 ps, sign-off -28.5 ps on
+the same paths). The port budgets count from the register nearest the mean clock arrival; sign-off's report names
+``u_lookup_dispatch.root[7].address[48]`` at 706.5 ps, behind one of the late gates. Which register the flow took,
+with every mode and corner loaded at once, was not read out, so the cause is not settled.
+
+Whole sign-off of t7 (commit d15702c)
+-------------------------------------
+
+``signoff run signoff/btree_top.toml --record``; excerpt in ``runs/signoff_btree_top.txt``.
+
+24 checks passed, among them levels (the partition's passing run on the same GDS), electrical (every far column
+pin within its limit once 246 nets went at double width), clocks, routing and LVS on the merged GDS, bench,
+coverage (lines 100%, branches 99.7%) and mutants (30 of 30, 20 of 20). It failed:
+
+==========  ================================================================================================
+check       finding and what followed
+==========  ================================================================================================
+slack       open: setup -28.8 ps at func SS on 616 input paths (``rdma_rsp_*``, ``qm_*``), hold -13.8 ps in
+            shift and capture at FF on 31 paths from ``qm_cpl_ready``
+structure   the allowed names were written as bus ranges, which match nothing; listed bit by bit in commit
+            d34bf08, the check passes on this layout
+crossings   the partitions' tied completion bits 83 and 87 and the scan output behind the second chain's last
+            register had no entry; listed in commit d34bf08, the check passes
+ir          3.42% (VDD) and 3.31% (VSS) against 2%: the partitions now count with their own runs' 42.3 mW
+            each (357 mW in all; t2 counted 18 mW). With each bump fed along its 16 um pad (commit d34bf08),
+            VDD passes at 1.94% and VSS stays over at 2.10%
+drc         10 markers of M4.S.2 at x 252.9 um, y 149.5 to 152.6 um inside u_engine5: VIA45 pads of the
+            partition's grid on an SRAM's M4 supply bars, 38 nm from the wire ends at that SRAM's pin edge.
+            The partition's layout is the same in all eight; its own deck drew 51 of 252 windows and missed
+            this one, so its pass does not clear it. The deck ran on 585 of the top's 2,925 windows
+==========  ================================================================================================
+
+The own checks on t7 (``make own-checks``): removed cells 0 and SLVT at most 7.6% at every stage of both levels;
+scan shift through all 34 chains; no control output unknown after reset; block skew 127.5 ps and insertion
+772.4 ps at SS (missed); flat timing missed setup at func SS by 14.1 ps and hold in shift and capture by 8.0 ps
+(SS), 18.7 ps (FF) and 15.9 ps (TT), where the top alone timed by the partition views reads 13.8 ps at FF.
