@@ -55,6 +55,9 @@ for index in [cell.cell_index() for cell in layout.each_cell() if cell.cell_inde
     if layout.is_valid_cell_index(index) and layout.cell(index).is_top():
         layout.prune_cell(index, -1)
 
-layout.write(out)
+# no time stamps, so that the same database streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"stream: {out}, {len(placed)} cells, black boxes: "
       + ", ".join(sorted(name for name in placed if layout.cell(name).is_empty())))

@@ -59,3 +59,14 @@ was not taken.
 The whole sign-off of e7 (``signoff run signoff/btree_engine.toml --record``) passed 27 checks and failed only
 ``record``, on the pending row that the run itself made stale; that row is gone and ``runs/signoff.csv`` holds
 the run's figures: setup +75.5 ps, hold +10.7 ps, cell area 5,779.9 um2, 23,844 synthesized cells.
+
+e8: the memories off the M5 straps (not taken)
+-----------------------------------------------
+
+The top's deck found M4 spacing markers where the partition's grid puts VIA45 pads on a memory's M4 supply bars
+38 nm from the wire ends at its pin edge (``runs/top_closure.rst``, t7). e8 moved each memory, or back-to-back
+pair, by whole sites until no M5 strap crossed it within 0.25 um of its pin edge: the context memory moved 12
+sites west and the tag pair 6 sites east. The partition still met timing at the ECO stage (+79.9 ps, hold
++8.4 ps), but its own clock check failed: skew 68.1 ps across the flops against 50 (e7: 43.4 ps), insertion
+362.5 ps. With the top's and the partition's whole sign-offs still to run on it, e8 was not committed, and the
+DRC item stays open in ``signoff/pending`` with this fix named.

@@ -58,5 +58,8 @@ for cell in layout.top_cell().each_child_cell():
 if missing:
     fail(f"{len(missing)} cells have no layout, first {sorted(missing)[:5]}")
 
-layout.write(names["out"])
+# no time stamps, so that the same layouts merge to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(names["out"], save_options)
 print(f"merge_gds: wrote {names['out']} with {layout.cells()} cells")
