@@ -72,3 +72,7 @@ max = 9
 [[goal]]
 figure = "bench_cycles_per_step_x100"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"
+max = 285100
