@@ -27,6 +27,43 @@ define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram_256x128 fa
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# the memories' M4 supply bars start 48 nm inside their pin edge, where the router's M4 wires end at the pins;
+# an M5 strap that crosses a memory next to that edge puts a VIA45 pad on the bar 38 nm from those wire ends,
+# under the M4 spacing of 40 nm (the top's deck, t7). Such vias go; the bars keep the vias of the other straps
+# that cross them further in.
+set block [ord::get_db_block]
+set reach [expr {round($pin_edge_reach * [$block getDefUnits])}]
+set removed 0
+foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set low [expr {[$box xMax] - $reach}]
+        set high [$box xMax]
+    } else {
+        set low [$box xMin]
+        set high [expr {[$box xMin] + $reach}]
+    }
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach shape [$wire getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getBlockVia]
+                }
+                if {[string match VIA45* [$via getName]] && [$shape xMax] > $low && [$shape xMin] < $high
+                    && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed VIA45 removed within $pin_edge_reach um of the memories' pin edges"
 check_supplies
 
 # pins

@@ -17,6 +17,8 @@ set pin_layers_horizontal {M4}
 # power grid
 set strap_pitch 2.7
 set strap_offset 0.3
+# no M5 strap connects to a memory's M4 supply bars within this reach of its pin edge
+set pin_edge_reach 0.25
 
 # tap cells
 set tap_cell TAPCELL_ASAP7_75t_R
