@@ -17,6 +17,13 @@ PNR_LOG = -log
 # hooks of the router's own, sourced by the layout scripts through FLOW_HOOKS
 FLOW_HOOKS = tools/laypnr_hooks.tcl
 
+# the timer alone, for the read-back of the timing views
+STA_RUN = sta -threads $(THREADS) -no_splash -exit
+
+# warnings that the read-back of a view accepts: the router names the pins of a timing view that have no timing
+# group, which both levels' views hold on outputs tied to a constant
+VIEWS_ACCEPTED = ^\[WARNING STA-9716\] .* has no timing group, so no path passes it\.
+
 # equivalence: a word-level reference of the RTL, a job folder, and the proof
 # $(call eq_reference,TOP,PARAMETERS,LIBERTY,REMOVED_PORTS,OUT,SOURCES)
 eq_reference = $(GATESYN) ref --top $(1) $(addprefix -G ,$(2)) $(addprefix --lib ,$(3)) \
