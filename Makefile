@@ -239,17 +239,21 @@ test-checks: $(CELL_DIR)/dont_use.txt
 
 # the project's own checks of what sign-off does not measure
 include signoff/own.mk
+include hold.mk
 
-# the whole sign-off: both levels built from the committed files to GDS, the sign-off of each level in turn (the
-# partition first, since the top's run reads its verdict), then the project's own checks; every part runs, and the
-# target fails if one of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the hand-off views of both levels and their read-back
+include flow/views.mk
+
+# the whole sign-off: both levels built from the committed files to GDS, their hand-off views, the sign-off of each
+# level in turn (the partition first, since the top's run reads its verdict), then the project's own checks; every
+# part after the build runs, and the target fails if one of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-engine signoff-top
 signoff:
 	$(MAKE) --no-print-directory engine
 	$(MAKE) --no-print-directory top-final
 	@failed=""; \
-	for target in signoff-engine signoff-top own-checks; do \
+	for target in views signoff-engine signoff-top own-checks; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -1,0 +1,38 @@
+# the databases are read as they stand, and no stage of either flow is run from here
+
+HOLD_DIR ?= build/hold_causes
+HOLD_THREADS = 2
+HOLD_TOP_BUILD ?= build/btree_top
+HOLD_TOP_STAGE ?= 9_eco
+HOLD_ENGINE_BUILD ?= build/btree_engine
+HOLD_ENGINE_VIEWS ?= $(HOLD_ENGINE_BUILD)/views
+HOLD_CORNERS = FF SS
+
+# the margins that the repairs padded to
+HOLD_TOP_MARGIN = $(shell sed -n 's/^set eco_hold_margin \([0-9.]*\)$$/\1/p' flow/top/settings.tcl)
+HOLD_ENGINE_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/engine/settings.tcl)
+
+# the top is timed by the partitions' functional views in every mode, as its timing round after routing is
+hold_top_corners = $(foreach corner,$(HOLD_CORNERS),--corner $(corner) $(LIBS_$(corner)) \
+	$(HOLD_ENGINE_VIEWS)/btree_engine.func.$(corner).lib)
+hold_engine_corners = $(foreach corner,$(HOLD_CORNERS),--corner $(corner) $(LIBS_$(corner)) $(MACRO_LIBS))
+HOLD_RUN = python3 scripts/hold_causes.py --runner "$(PNR_RUN)" --work $(HOLD_DIR)
+
+.PHONY: hold-causes hold-causes-top hold-causes-engine
+hold-causes hold-causes-top hold-causes-engine: THREADS = $(HOLD_THREADS)
+
+hold-causes: hold-causes-top hold-causes-engine
+
+hold-causes-top:
+	@test -n "$(HOLD_TOP_MARGIN)" || { echo "FAIL no eco_hold_margin in flow/top/settings.tcl"; exit 1; }
+	@$(HOLD_RUN) --name top --db $(HOLD_TOP_BUILD)/$(HOLD_TOP_STAGE).odb --spef $(HOLD_TOP_BUILD)/$(HOLD_TOP_STAGE).spef \
+		--margin $(HOLD_TOP_MARGIN) $(hold_top_corners) \
+		--mode func $(TOP_SDC_FUNC) --mode shift $(TOP_SDC_SHIFT) --mode capture $(TOP_SDC_CAPTURE)
+
+# the partition's repairs time its functional mode alone
+hold-causes-engine:
+	@test -n "$(HOLD_ENGINE_MARGIN)" || { echo "FAIL no hold_margin in flow/engine/settings.tcl"; exit 1; }
+	@$(HOLD_RUN) --name partition_tree --db $(HOLD_ENGINE_BUILD)/7_cts.odb --margin $(HOLD_ENGINE_MARGIN) \
+		$(hold_engine_corners) --mode func $(ENGINE_SDC_FUNC)
+	@$(HOLD_RUN) --name partition_final --db $(HOLD_ENGINE_BUILD)/final.odb --spef $(HOLD_ENGINE_BUILD)/final.spef \
+		--margin $(HOLD_ENGINE_MARGIN) $(hold_engine_corners) --mode func $(ENGINE_SDC_FUNC)

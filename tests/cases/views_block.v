@@ -1,0 +1,7 @@
+module views_block (a, b, y);
+ input a;
+ input b;
+ output y;
+
+ assign y = a;
+endmodule
