@@ -4,9 +4,7 @@ Interface
 ``btree_top`` takes lookups from the queue manager on its south edge, reads tree
 nodes from the RDMA transport on its north edge, and is programmed over AHB-Lite on
 its west edge. Test pins and the core reset are on the east edge. Each of the eight
-``btree_engine`` partitions connects only to the top logic. This chapter gives what
-is seen at these ports and in the registers, and it is the reference for the
-testbench.
+``btree_engine`` partitions connects only to the top logic.
 
 Top-level ports
 ---------------
@@ -251,36 +249,39 @@ launched on the rising edge of its clock.
      - 34
      - east
      - ``scan_clk``
-     - Scan chain outputs
+     - Scan chain outputs. Tied to 0 in the RTL, driven by the chains stitched in
+       the layout.
 
 Partition ports
 ---------------
 
-Every input and output of ``btree_engine`` is registered at the pin, except
-``cpl_record[87]`` and ``cpl_record[83]``, which are tied to 0. All signal ports are on
-``clk``, which carries ``core_clk`` in ``func`` and ``scan_clk`` in the test modes.
-The transport pins are on the north edge and the dispatch and completion pins on the
-south edge. ``cfg_``, ``evt_`` and ``rst_n`` are on the west edge, and ``scan_``
-and ``test_mode`` on the east edge.
+Every functional input and output of ``btree_engine``, ``rst_n`` included, is
+registered at the pin, except ``cpl_record[87]`` and ``cpl_record[83]``, which are tied
+to 0. The scan ports and ``test_mode`` are not registered. All ports are on ``clk``,
+which carries ``core_clk`` in ``func`` and ``scan_clk`` in the test modes. ``SLOTS``
+is 12, so slots 0 to 11 exist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 8 56
+   :widths: 22 7 7 8 8 48
 
    * - Name
      - Dir
      - Width
      - Edge
+     - Clock
      - Meaning
    * - ``clk``
      - in
      - 1
      - north
+     -
      - Clock, at the middle of the edge
    * - ``rst_n``
      - in
      - 1
      - west
+     - ``clk``
      - Synchronous reset, active low, from the top's distribution register. Low for
        at least 15 ``core_clk`` cycles when ``core_rst_n`` is held low for its minimum
        of 16.
@@ -288,182 +289,219 @@ and ``test_mode`` on the east edge.
      - in
      - 1
      - north
+     - ``clk``
      - A response beat for this engine
    * - ``rsp_slot``
      - in
      - 4
      - north
-     - Tag bits 3:0
+     - ``clk``
+     - Tag bits 3:0, the slot
    * - ``rsp_beat``
      - in
      - 2
      - north
+     - ``clk``
      - Beat number
    * - ``rsp_error``
      - in
      - 1
      - north
+     - ``clk``
      - The beat carries a read error
    * - ``rsp_data``
      - in
      - 512
      - north
+     - ``clk``
      - Beat data
    * - ``req_valid``
      - out
      - 1
      - north
+     - ``clk``
      - A read request is held
    * - ``req_taken``
      - in
      - 1
      - north
+     - ``clk``
      - One-cycle pulse, the top has taken the request
    * - ``req_address``
      - out
      - 64
      - north
+     - ``clk``
      - Node address
    * - ``req_rkey``
      - out
      - 32
      - north
+     - ``clk``
      - Remote key
    * - ``req_slot``
      - out
      - 4
      - north
+     - ``clk``
      - Slot, becomes tag bits 3:0
    * - ``disp_valid``
      - in
      - 1
      - south
-     - One-cycle lookup
+     - ``clk``
+     - A lookup for this engine in each cycle in which it is 1
    * - ``disp_key``
      - in
      - 64
      - south
+     - ``clk``
      - Search key
    * - ``disp_root``
      - in
      - 64
      - south
+     - ``clk``
      - Root node address of the lookup's tree
    * - ``disp_rkey``
      - in
      - 32
      - south
+     - ``clk``
      - Remote key of the tree
    * - ``disp_id``
      - in
      - 16
      - south
+     - ``clk``
      - Request ID
    * - ``disp_tree``
      - in
      - 3
      - south
+     - ``clk``
      - Tree index of a lookup or of a root write
    * - ``disp_root_write``
      - in
      - 1
      - south
+     - ``clk``
      - One-cycle root-write event
    * - ``disp_invalidate``
      - in
      - 1
      - south
+     - ``clk``
      - One-cycle invalidate event
    * - ``disp_credit``
      - out
      - 1
      - south
+     - ``clk``
      - One-cycle pulse, a context has been freed
    * - ``cpl_valid``
      - out
      - 1
      - south
+     - ``clk``
      - A completion is held
    * - ``cpl_taken``
      - in
      - 1
      - south
+     - ``clk``
      - One-cycle pulse, the top has taken the completion
    * - ``cpl_record``
      - out
      - 96
      - south
+     - ``clk``
      - Bits 95:0 of the completion format
    * - ``cfg_cache_enable``
      - in
      - 1
      - west
+     - ``clk``
      - ``CONTROL.CACHE_ENABLE``
    * - ``cfg_retry_limit``
      - in
      - 8
      - west
+     - ``clk``
      - ``LIMITS.RETRY_LIMIT``
    * - ``cfg_step_limit``
      - in
      - 8
      - west
+     - ``clk``
      - ``LIMITS.STEP_LIMIT``
    * - ``evt_read``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a read request was taken
    * - ``evt_hit``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a tag hit
    * - ``evt_retry``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a re-read was decided
    * - ``evt_sibling``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a sibling step was taken
    * - ``evt_restart``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a restart was taken
    * - ``evt_drop``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a beat was dropped
    * - ``evt_fill``
      - out
      - 1
      - west
+     - ``clk``
      - Pulse, a cache line was set valid
    * - ``scan_en``
      - in
      - 1
      - east
-     - Shift enable
+     - ``clk``
+     - Shift enable, also the scan enable of the clock gates
    * - ``test_mode``
      - in
      - 1
      - east
-     - Static test mode
+     - static
+     - Static test mode. It has no load inside the partition.
    * - ``scan_in``
      - in
      - 4
      - east
-     - Scan chain inputs
+     - ``clk``
+     - Scan chain inputs, connected in the layout
    * - ``scan_out``
      - out
      - 4
      - east
-     - Scan chain outputs
+     - ``clk``
+     - Scan chain outputs. Tied to 0 in the RTL, driven by the chains that
+       are stitched in the layout.
 
 Formats
 -------
@@ -567,7 +605,7 @@ Read request
    * - Bits
      - Field
    * - 3:0
-     - Slot, 0 to ``SLOTS`` - 1
+     - Slot, 0 to 11 (``SLOTS`` - 1)
    * - 6:4
      - Engine
    * - 15:7
@@ -575,9 +613,9 @@ Read request
 
 ``rdma_req_data[127:103]`` and ``qm_cpl_data[127:99]`` are constants, tied at the top
 rather than registered. The transport returns the request's tag on ``rdma_rsp_tag``
-with each beat. A tag is
-never outstanding twice at the pins. A slot issues its next read only after beat 3
-of its previous read has been processed, failed reads included.
+with each beat. A tag is never outstanding twice at the pins. A slot issues its next
+read only after beat 3 of its previous read has been processed, failed reads
+included.
 
 Handshakes
 ----------
@@ -609,11 +647,11 @@ in order 0 to 3, and beats of different reads interleave freely. A failed read s
 returns all four beats, and ``rdma_rsp_error`` may be 1 on any of them.
 
 A beat is dropped and counted in ``DROPPED_BEATS`` when its tag bits 15:7 are not 0,
-its slot is ``SLOTS`` or more, or its slot expects no beat (no read outstanding, or a
-beat number other than the next expected). The top drops only beats whose tag bits
-15:7 are not 0, and the engine named by bits 6:4 drops the others. The credit for a
-dropped beat is still returned. A beat dropped for its order does not advance its read, so a transport
-that breaks the order leaves that lookup without a completion.
+its slot is 12 or more, or its slot expects no beat (no read outstanding, or a beat
+number other than the next expected). The top drops only beats whose tag bits 15:7
+are not 0, and the engine named by bits 6:4 drops the others. The credit for a
+dropped beat is still returned. A beat dropped for its order does not advance its
+read, so a transport that breaks the order leaves that lookup without a completion.
 
 Credits
 ~~~~~~~
@@ -621,9 +659,9 @@ Credits
 ``rdma_rsp_credit`` carries one credit in each cycle in which it is 1. The credit
 for a beat taken at an edge is on the pin in the cycle after that edge, whether the
 beat was used or dropped. After a core reset the block raises ``rdma_up`` and then
-grants ``RSP_CREDITS`` = 8 credits, one a cycle, starting in the cycle after
-``rdma_up`` rises. In a cycle that returns a beat's credit, an owed grant waits for
-the next cycle that does not. The transport holds at most 8 credits.
+grants ``RSP_CREDITS`` = 8 credits, one a cycle, starting in the second cycle in
+which ``rdma_up`` is 1. In a cycle that returns a beat's credit, an owed grant waits
+for the next cycle that does not. The transport holds at most 8 credits.
 
 While ``rdma_up`` is 0 the transport holds no credits, sends no beats and drops its
 outstanding reads for this block. Beats that arrive while ``rdma_up`` is 0 are
@@ -633,132 +671,225 @@ Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 ``req_valid`` holds with stable fields until the engine has registered
-``req_taken``, and then changes. ``cpl_valid`` and ``cpl_record`` behave the same with
-``cpl_taken``. After taking a request or a completion, the top ignores that engine's
-``req_valid`` or ``cpl_valid`` for the next two cycles. ``disp_valid``,
-``disp_root_write`` and ``disp_invalidate`` are one-cycle pulses, and no two of them
-are 1 in one cycle. ``disp_credit`` pulses once for each context freed. ``cfg_`` are
-levels. ``evt_`` are one-cycle pulses, at most one of each kind a cycle from each
-engine.
+``req_taken``, and may change at the next edge. ``cpl_valid`` and ``cpl_record``
+behave the same with ``cpl_taken``. After taking a request or a completion, the top
+ignores that engine's ``req_valid`` or ``cpl_valid`` for the next two cycles.
+``disp_valid`` carries one lookup in each cycle in which it is 1, and
+``disp_root_write`` and ``disp_invalidate`` one event. No two of the three are 1 in
+one cycle, and the events reach all eight engines at the same edge.
+``disp_credit`` pulses once for each context freed. ``cfg_`` are levels. ``evt_``
+are one-cycle pulses, at most one of each kind a cycle from each engine.
 
 Registers
 ---------
 
 The registers sit in the core domain behind the AHB-Lite slave. They are 32 bits
-wide and word aligned, and ``ahb_haddr[11:0]`` gives the offset.
+wide and word aligned, and ``ahb_haddr[11:0]`` gives the offset. Reset values are
+those after a core reset. Write-only registers read 0, and ``STATUS`` reads 0x3
+whenever the slave serves an access, because the slave refuses every access while
+the core is in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 10 14 46
+   :widths: 14 17 17 7 7 10 28
 
    * - Offset
-     - Name
+     - Register
+     - Field
+     - Bits
      - Access
      - Reset
-     - Fields and side effect
+     - Meaning
    * - 0x000
      - ``ID``
+     -
+     - 31:0
      - RO
      - 0x42545245
-     - Constant
+     - Block identifier
    * - 0x004
      - ``CONTROL``
+     - ``CACHE_ENABLE``
+     - 0
      - RW
-     - 0x00000001
-     - [0] ``CACHE_ENABLE``
+     - 1
+     - Node caches in use
    * - 0x008
      - ``LIMITS``
+     - ``RETRY_LIMIT``
+     - 7:0
      - RW
-     - 0x00002008
-     - [7:0] ``RETRY_LIMIT`` (8), [15:8] ``STEP_LIMIT`` (32)
+     - 8
+     - Re-reads of one node before ``RETRY_LIMIT``
+   * -
+     -
+     - ``STEP_LIMIT``
+     - 15:8
+     - RW
+     - 32
+     - Steps of one lookup before ``STEP_LIMIT``
    * - 0x00C
      - ``COMMAND``
-     - WO, reads 0
+     - ``CACHE_INVALIDATE``
+     - 0
+     - WO
      -
-     - [0] ``CACHE_INVALIDATE``, writing 1 sends an invalidate event. [1]
-       ``COUNTER_CLEAR``, writing 1 clears all counters.
+     - Writing 1 sends an invalidate event
+   * -
+     -
+     - ``COUNTER_CLEAR``
+     - 1
+     - WO
+     -
+     - Writing 1 sets every counter to 0
    * - 0x010
      - ``STATUS``
+     - ``rdma_up``
+     - 0
      - RO
      -
-     - [0] ``rdma_up``, [1] ``qm_up``
+     - Level of the port
+   * -
+     -
+     - ``qm_up``
+     - 1
+     - RO
+     -
+     - Level of the port
    * - 0x020
      - ``ROOT_ADDR_LO``
+     -
+     - 31:0
      - RW
      - 0
      - Staging, root address bits 31:0
    * - 0x024
      - ``ROOT_ADDR_HI``
+     -
+     - 31:0
      - RW
      - 0
      - Staging, root address bits 63:32
    * - 0x028
      - ``ROOT_RKEY``
+     -
+     - 31:0
      - RW
      - 0
-     - Staging, remote key
+     - Staging, remote key of the root
    * - 0x02C
      - ``ROOT_COMMIT``
-     - WO, reads 0
+     - ``TREE``
+     - 2:0
+     - WO
      -
-     - [2:0] ``TREE``, [8] ``VALID``. Entry ``TREE`` takes the staging address and
-       key and ``VALID``, and a root-write event is sent.
+     - Entry to write
+   * -
+     -
+     - ``VALID``
+     - 8
+     - WO
+     -
+     - Valid bit for the entry. The write copies the staging address and key and this
+       bit into entry ``TREE`` and sends a root-write event.
    * - 0x040
      - ``LOOKUPS``
+     -
+     - 31:0
      - RO
      - 0
      - Lookups taken at ``qm_req``
    * - 0x044
      - ``COMPLETIONS``
+     -
+     - 31:0
      - RO
      - 0
      - Completions delivered at ``qm_cpl``
    * - 0x048
      - ``READS``
+     -
+     - 31:0
      - RO
      - 0
      - Read requests taken by the arbiter (``evt_read``)
    * - 0x04C
      - ``CACHE_HITS``
+     -
+     - 31:0
      - RO
      - 0
      - Tag hits (``evt_hit``)
    * - 0x050
      - ``RETRIES``
+     -
+     - 31:0
      - RO
      - 0
      - Re-reads decided (``evt_retry``)
    * - 0x054
      - ``SIBLING_STEPS``
+     -
+     - 31:0
      - RO
      - 0
      - Sibling steps taken (``evt_sibling``)
    * - 0x058
      - ``RESTARTS``
+     -
+     - 31:0
      - RO
      - 0
-     - Restarts taken, of either kind (``evt_restart``)
+     - Restarts of either kind (``evt_restart``)
    * - 0x05C
      - ``DROPPED_BEATS``
+     -
+     - 31:0
      - RO
      - 0
      - Beats dropped in the engines (``evt_drop``) and at the top
    * - 0x060
      - ``FILLS``
+     -
+     - 31:0
      - RO
      - 0
      - Cache lines set valid (``evt_fill``)
    * - 0x064
      - ``ERRORS``
+     -
+     - 31:0
      - RO
      - 0
      - Completions delivered with status 3, 4 or 5
    * - 0x100 + 16\ *t*
      - ``ROOT[t]``
+     - address
+     - 31:0
      - RO
      - 0
-     - Entry *t* of the tree-root table, *t* = 0 to 7. +0x0 address bits 31:0,
-       +0x4 address bits 63:32, +0x8 remote key, +0xC [0] valid.
+     - Entry *t* (0 to 7) of the tree-root table, address bits 31:0
+   * - 0x104 + 16\ *t*
+     -
+     - address
+     - 31:0
+     - RO
+     - 0
+     - Address bits 63:32
+   * - 0x108 + 16\ *t*
+     -
+     - remote key
+     - 31:0
+     - RO
+     - 0
+     - Remote key
+   * - 0x10C + 16\ *t*
+     -
+     - valid
+     - 0
+     - RO
+     - 0
+     - Valid bit
 
 Unlisted bits read 0 and ignore writes. The counters are 32 bits wide and wrap. A
 counter adds all events of a cycle, up to one from each engine. Counters lag their
@@ -766,7 +897,11 @@ events by three cycles, and each is exact once the block has been idle for
 16 ``core_clk`` cycles. ``COUNTER_CLEAR`` zeroes the counters one cycle after the core
 performs the write.
 
-``CONTROL`` and ``LIMITS`` reach the engines as ``cfg_`` levels. The root table lives
+The address and key words of ``ROOT[t]`` read 0 until the entry's first commit after
+a core reset, whatever the entry holds. The valid word shows the entry's valid bit.
+
+``CONTROL`` and ``LIMITS`` reach all eight engines as ``cfg_`` levels at the same
+edge, two ``core_clk`` edges after the core performs the write. The root table lives
 in ``lookup_dispatch``. ``ROOT_COMMIT`` writes the entry and sends the event in one
 dispatch cycle, which it takes ahead of a waiting lookup. The entry is written at the
 edge at which the event enters the column registers, so that each lookup is
@@ -808,8 +943,9 @@ and raises a request level, which ``register_file`` synchronizes in two stages. 
 core performs the access once, holds the read data and raises an acknowledge level,
 which the slave synchronizes in two stages. The slave then ends the data phase with
 the held read data and drops its request, and starts no new crossing until it has
-seen the acknowledge low again. The holding registers change only when a crossing
-starts. A read returns the register's value at the core cycle in which the core
+seen the acknowledge low again. The holding registers load during the address and
+data phases of an access, before its request rises, and keep their values until the
+next access. A read returns the register's value at the core cycle in which the core
 performs it.
 
 While the core is out of reset, an access ends within 16 ``fab_clk`` cycles of its
@@ -822,71 +958,6 @@ of margin).
 A write to ``CONTROL``, ``LIMITS``, ``ROOT_COMMIT`` or ``COMMAND`` is seen by all
 lookups taken at ``qm_req`` after the write's data phase has ended.
 
-Requests that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Case
-     - What is seen
-   * - Two lookups on one node
-     - Each reads the node independently, under its tag, or takes it from the
-       cache. Both reads can be outstanding at once. At most one of them fills the
-       line, because a claim is refused while another fill of the line is busy. Each
-       lookup completes with the result of the node images that it read. The order
-       of their completions is free.
-   * - Two lookups with one request ID
-     - Both are processed and completed, in free order.
-   * - A fill and a hit on one cache line
-     - A hit returns four beats of one node image that passed its version check.
-       A line that a slot has hit and not yet finished reading is not claimed, and
-       that includes a hit decided in E3 in the claim's cycle. A line being filled
-       is not valid and cannot hit. Whether a lookup hits or reads from the transport
-       at that moment is free. No completion ever mixes beats of two images.
-   * - ``ROOT_COMMIT`` during lookups
-     - Lookups dispatched before the event finish on the old entry with the cache
-       bypassed and fill nothing. Lookups dispatched after it use the new entry.
-       A lookup taken at ``qm_req`` after the write's data phase has ended uses the
-       new entry, and one taken earlier may use either. After the event no line of
-       any tree is valid. With ``VALID`` = 0, later lookups of the tree complete
-       with ``NO_TREE``.
-   * - ``CACHE_INVALIDATE`` during lookups
-     - After the event no line is valid, and reads issued before it set no line
-       valid and are not counted in ``FILLS``. Lookups in flight complete normally,
-       and a slot already reading a line after a hit finishes from it. A lookup taken
-       at ``qm_req`` after the write's data phase does not take a node from a line
-       filled by a read issued before the write.
-   * - ``CACHE_ENABLE`` cleared during lookups
-     - No new hit or claim once the level reaches the engines. Fills already claimed
-       finish and may set their lines valid. Valid lines stay valid and can hit again
-       once the bit is set. Which lookups in flight see the change is free.
-   * - ``LIMITS`` written during lookups
-     - Each decision of a lookup in flight uses the old or the new value, in free
-       order.
-   * - ``COUNTER_CLEAR`` and a counted event in one cycle
-     - The clear wins, and events after it are counted. Events within the counters'
-       lag around the clear may fall on either side.
-   * - A beat for a slot that expects none
-     - Dropped, counted in ``DROPPED_BEATS``, credit returned. The slot's read
-       is not disturbed.
-   * - An AHB access during a core reset
-     - ERROR, no effect. An access whose address phase is sampled at the first or
-       second ``fab_clk`` edge after ``core_rst_n`` rises gets ERROR, and one sampled
-       from the eighth edge on is served. Between them either can happen.
-   * - An AHB access crossing when a core reset begins
-     - ERROR, or OKAY if the slave saw the acknowledge before it saw the reset. A
-       write that took effect is undone by the reset, so all core registers read
-       their reset values afterwards.
-   * - An AHB access during a fab reset
-     - Ignored. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and nothing changes.
-   * - An AHB write crossing when a fab reset begins
-     - The write takes effect with its own address and data, or not at all. The
-       register then holds its old or its new value.
-   * - Lookups, reads and completions in flight at a core reset
-     - Dropped. No completion is delivered for them.
-
 Resets
 ------
 
@@ -895,10 +966,10 @@ two-stage synchronizer and an output register in ``reset_sync``, then a distribu
 register for each top unit and for each partition's ``rst_n``. A partition registers
 ``rst_n`` once more at its pin. Every reset is synchronous. Registers that are always
 written before they are read, such as the root-table entries, the column registers and
-the skid entries, have no reset. The fab domain
-learns the core's reset state from a register of ``register_file``, which is 0 while
-the core is in reset, through a two-stage ``sync_cell``. The slave checks it in the
-data phase of each access and while it waits for the acknowledge.
+the skid entries, have no reset. The fab domain learns the core's reset state from a
+register of ``register_file``, which is 0 while the core is in reset, through a
+two-stage ``sync_cell``. The slave checks it in the data phase of each access and
+while it waits for the acknowledge.
 
 A change of a reset pin takes effect at a known edge of its clock, counted from
 the change. One edge later is also possible when the change falls close to an edge.
@@ -918,9 +989,9 @@ the change. One edge later is also possible when the change falls close to an ed
    * - ``qm_up`` and ``rdma_up`` rise
      - 5th ``core_clk`` edge after ``core_rst_n`` rises (or 6th)
    * - ``qm_req_ready`` may first be 1
-     - The cycle after ``qm_up`` rises
+     - The second cycle in which ``qm_up`` is 1
    * - First credit grant
-     - The cycle after ``rdma_up`` rises
+     - The second cycle in which ``rdma_up`` is 1
    * - AHB slave enters or leaves reset
      - 5th ``fab_clk`` edge (or 6th)
    * - First AHB address phase served after ``fab_rst_n`` rises
@@ -1002,3 +1073,222 @@ During a core reset ``qm_req_ready``, ``qm_cpl_valid``, ``rdma_req_valid`` and
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, as the AMBA 3 AHB-Lite Protocol
 Specification (Clock and Reset chapter) requires of a slave in reset, and transfers
 have no effect. No port accepts a transfer while the logic behind it is in reset.
+
+Requests that meet
+------------------
+
+Requests can meet on one slot, one cache line, one register or one transfer. Where
+the outcome depends on an order that the block does not fix, the order is called
+free. Edges are those of ``core_clk`` unless named.
+
+In an engine
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Two lookups on one slot
+     - A slot holds one lookup from the load of its context until the edge at which
+       the engine registers ``cpl_taken`` for its completion. The next lookup waits
+       in the context queue and takes the lowest free slot, loaded two edges after
+       the release at the earliest. The completion record has been copied to the
+       completion register by then. No beat of the earlier lookup can still arrive,
+       because a lookup completes only at beat 3 of its last read. The new lookup's
+       reads carry the same tag.
+   * - A completion and a new dispatch to its context
+     - The context is freed at the edge at which the engine registers ``cpl_taken``.
+       The dispatcher can send a lookup on that context only after ``disp_credit``
+       has reached it, so a new lookup never finds its context still in use.
+   * - Two lookups with one request ID
+     - Both are processed and completed, in free order.
+   * - Two lookups on one node
+     - Each reads the node under its own tag, or takes it from the cache. Both reads
+       can be outstanding at once. Each lookup completes with the result of the node
+       images that it read. The order of their completions is free.
+   * - Two slots that need the request register
+     - A miss decided in E3 loads the register first. Slots with a pending read
+       follow in round robin. Across engines the arbiter serves requests in round
+       robin, so the order of reads at the pins is free.
+   * - Two slots with a completion
+     - Round robin in the engine, then between the two engines of a column, then over
+       the four columns and the dispatcher's ``NO_TREE`` completions. The order at
+       ``qm_cpl`` is free.
+   * - A transport beat and a cache beat for E1
+     - The transport beat goes first. The cache beat waits in the two-entry cache
+       beat buffer, and the cache reader stops while the buffer is full.
+   * - A root tag lookup and a beat 0 or beat 3 in E2
+     - The beat takes the tag port. Root lookups wait for a cycle without one, the
+       lowest slot first.
+   * - A new lookup, a restart and a slot load on the context SRAM
+     - The new lookup's write goes first, then the root read of a restarting slot
+       (lowest slot first), then the load of a waiting context into a free slot.
+
+On one cache line
+~~~~~~~~~~~~~~~~~
+
+A fill claims its line at beat 0 and owns it until its beat 3. A hit marks its slot
+as reading the line until the cache reader has read beat 3 from the data SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - A hit, then a fill claim of the line
+     - The claim is refused while the hit slot reads the line, whichever node the
+       claim is for. The claiming read completes from the transport and does not
+       fill.
+   * - A fill, then a tag lookup of the line
+     - The claim clears the line's valid bit at its edge, so a lookup compared in E3
+       after that edge misses and reads from the transport. A tag read in the cycle
+       before the claim is compared in the claim's cycle, see the next row.
+   * - A claim and an E3 hit on the line in one cycle
+     - The claim is refused and the hit proceeds.
+   * - Two fills of one line, of the same node or of two nodes
+     - The second claim is refused while the first owner's fill is under way, and
+       that read does not fill. Only the owner writes the line. It ends valid with
+       the owner's image, or not valid if the owner's version check failed, a beat
+       had an error, or its fill permit was cleared.
+   * - A cache invalidate and a fill
+     - The invalidate clears every fill permit. A fill under way keeps writing its
+       beats, so the line stays claimed, but it does not set the line valid. An
+       invalidate at the edge of an owner's beat-3 valid set wins. A claim in the
+       invalidate's cycle is granted and never sets the line valid.
+   * - A root write and a fill
+     - As a cache invalidate. In addition every lookup already in the engine is
+       bypassed from then on and claims nothing.
+   * - A cache invalidate or root write and a hit
+     - A hit decided in E3 in the event's cycle, and every read of a line after a
+       hit, finishes from the line, whose data no claim can overwrite while it is
+       read. From the next cycle no line is valid until a fill from a read issued
+       after the event sets it.
+   * - A stale-line clear and a valid set on one line at one edge
+     - The clear wins and ``FILLS`` does not count the fill. A stale-line clear of
+       a line that another slot is filling has no effect on that fill.
+   * - The cache reader and a fill write on the data SRAMs
+     - The fill write goes first, and the reader waits.
+   * - Two hits
+     - The reader serves them in the order of their E3 cycles.
+
+Register writes and lookups in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup taken at ``qm_req`` after a write's data phase has ended sees the new value
+in every decision, because the write reaches the engines, or its event leaves the
+dispatcher, before the slave ends the data phase. A 32-bit aligned write is always
+performed while the core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Lookups in flight
+   * - ``CONTROL.CACHE_ENABLE``
+     - All engines see the new level from one edge. After a clear there is no new
+       hit, claim or root tag lookup. Fills already claimed finish and may set their
+       lines valid, and valid lines stay valid and can hit again once the bit is set.
+       Which lookups in flight see the change is free.
+   * - ``LIMITS``
+     - Each decision at beat 3 uses the value held in its E2 cycle, old or new, in
+       free order. The counters are compared for equality, so a lookup whose retry
+       or step counter already exceeds a new, lower limit does not stop there. Its
+       8-bit counter runs on and wraps, and the lookup ends at the new limit after up
+       to 255 more re-reads or steps, unless it completes first.
+   * - ``COMMAND.CACHE_INVALIDATE``
+     - The event travels in order with lookups. Lookups in flight complete normally
+       and can still hit lines filled by reads issued after the event. No read issued
+       before the event sets a line valid.
+   * - ``COMMAND.COUNTER_CLEAR``
+     - No effect on lookups
+   * - ``ROOT_ADDR_LO``, ``ROOT_ADDR_HI``, ``ROOT_RKEY``
+     - No effect on any lookup. The staging values reach the table only with the
+       next ``ROOT_COMMIT``.
+   * - ``ROOT_COMMIT``
+     - The event takes the dispatch cycle ahead of a waiting lookup. Lookups
+       dispatched before it finish on the old entry, restarts included, and from the
+       event on with the cache bypassed and no fill. Lookups dispatched after it use
+       the new entry. A lookup taken at ``qm_req`` before the write's data phase ends
+       may fall on either side. With ``VALID`` = 0, later lookups of the tree
+       complete with ``NO_TREE``.
+   * - ``ID``, ``STATUS``, counters, ``ROOT[t]``
+     - Read-only, the write has no effect
+
+Resets and transfers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edge at which the top units enter a core reset is the edge at which ``qm_up``
+and ``rdma_up`` fall (see `Resets`_). A transfer at that edge still counts as a
+transfer at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Interface
+     - Core reset
+     - Fab reset
+   * - ``qm_req``
+     - Every lookup taken up to the edge at which ``qm_up`` falls, that edge
+       included, is lost without a completion. ``qm_req_ready`` is 0 from that edge
+       until the second cycle in which ``qm_up`` is 1 again.
+     - No effect
+   * - ``qm_cpl``
+     - A completion taken at or before the edge at which ``qm_up`` falls is
+       delivered. A completion offered and not yet taken is withdrawn at that edge.
+     - No effect
+   * - ``rdma_req``
+     - A read taken at or before the edge at which ``rdma_up`` falls goes to the
+       transport, which drops it with its other reads for this block. A request
+       offered and not yet taken is withdrawn at that edge.
+     - No effect
+   * - ``rdma_rsp``
+     - Beats sampled from the edge at which ``rdma_up`` falls are ignored and earn no
+       credit. Beats sampled before it are discarded inside the block. The credit of
+       a beat sampled at the edge before can still be on the pin in the last cycle
+       with ``rdma_up`` = 1.
+     - No effect
+   * - AHB-Lite
+     - ERROR, or OKAY if the slave saw the acknowledge before it saw the reset. A
+       write that took effect is undone by the reset.
+     - The slave returns to idle with ``ahb_hreadyout`` = 1 and OKAY. A crossing cut
+       off takes effect with its own address and data or not at all.
+   * - Partition boundary
+     - The partitions enter reset one edge after the top units. In that cycle the
+       top takes no request or completion from them.
+     - No effect
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - An AHB access and a core-side change of its register
+     - The core performs the access in one cycle, the first in which the synchronized
+       request is 1 and the acknowledge is 0. A read returns the value of that cycle.
+       A counter event that lands in the same cycle is in a later read.
+   * - An AHB access and the previous crossing's acknowledge
+     - The slave holds the new access in wait states until it has seen the
+       acknowledge at 0, so one crossing is under way at a time. The held read data
+       stays stable until the slave has loaded ``ahb_hrdata``.
+   * - An AHB access and the end of a core reset
+     - An access whose address phase is sampled at the first or second ``fab_clk``
+       edge after ``core_rst_n`` rises gets ERROR, and one sampled from the eighth
+       edge on is served. Between them either can happen.
+   * - An AHB write crossing and a core reset
+     - As in the table above. All core registers read their reset values afterwards.
+   * - An AHB write crossing and a fab reset
+     - The write takes effect with its own address and data, or not at all. The
+       register then holds its old or its new value. After the reset the slave waits
+       for the acknowledge to be 0 before its first crossing.
+   * - A register write and a lookup at ``qm_req``
+     - Free until the write's data phase ends, then as under `Register writes and
+       lookups in flight`_

@@ -63,8 +63,9 @@ Levels, clocks and modes
    * - Locked limits
      - ``signoff/btree_top.limits.toml``, ``signoff/btree_engine.limits.toml``
    * - Sizing parameter
-     - ``SLOTS`` in ``btree_engine``, planned 8, accepted range 4 to 12, not
-       overridden at instantiation
+     - ``SLOTS`` in ``btree_engine``, 12 (planned 8, accepted 4 to 12), the value
+       whose synthesized partition came nearest the size estimate. It is the
+       module's default and the build's setting.
    * - ``core_clk``
      - 850 MHz, period 1.176 ns, clocks everything but the AHB-Lite slave
    * - ``fab_clk``
@@ -114,10 +115,11 @@ which are asynchronous in ``func``, become ordinary synchronous paths. They are
 timed for setup and hold in this mode, because the two trees reach them with
 different insertion delays.
 
-Every reset is synchronous, since the kit has no flop with asynchronous set or reset. ``core_rst_n`` and ``fab_rst_n`` are asynchronous pins. Each passes through
-a ``reset_sync`` in its own domain and is then distributed by registers to the top
-units and to each partition's ``rst_n``, where it is registered again at the pin.
-A reset of one domain leaves the other running.
+Every reset is synchronous, since the kit has no flop with asynchronous set or
+reset. ``core_rst_n`` and ``fab_rst_n`` are asynchronous pins. Each passes through a
+``reset_sync`` in its own domain and is then distributed by registers to the top
+units and to each partition's ``rst_n``, where it is registered again at the pin. A
+reset of one domain leaves the other running.
 
 Node format and search
 ----------------------
@@ -274,10 +276,10 @@ late, so it moves only the read pointer and clears the valid bit of the entry re
 and it never reaches a load enable.
 
 The dispatcher's tree-root entries have no reset. A core reset clears only their
-valid bits, and an entry reads as zero over AHB-Lite until its first commit (see
-Resets in :doc:`interface`). A lookup on an entry that is not valid becomes a ``NO_TREE`` completion,
-which the dispatcher holds until the completion merge takes it, so it makes at most
-one every two cycles. Each completion column register likewise takes one record
+valid bits, and an entry reads as zero over AHB-Lite until its first commit. A lookup
+on an entry that is not valid becomes a ``NO_TREE`` completion, which the dispatcher
+holds until the completion merge takes it, so it makes at most one every two
+cycles. Each completion column register likewise takes one record
 every two cycles, because it is refilled only after the merge has taken its record.
 
 Root-table writes and cache invalidates leave the dispatcher as events on the same
@@ -346,8 +348,8 @@ completion-pending flag with its status.
 Pipeline
 ~~~~~~~~
 
-Every partition input and output is registered at the pin, apart from the two
-completion bits tied to 0 (see Partition ports in :doc:`interface`).
+Every functional input and output of the partition is registered at the pin, apart
+from the two completion bits tied to 0 (see Partition ports in :doc:`interface`).
 
 E1
    The beat comes from the engine input register if it holds one, else from the
@@ -370,9 +372,10 @@ E3
    skip the tag lookup and set the pending flag. The request register takes pending
    slots in round robin when it is free.
 
-Loading the request register sets the slot's outstanding flag, its next expected
-beat to 0 and its fill permit. Cache beats pass through E1 to E3 like transport
-beats, but they do not fill and are not dropped.
+Loading the request register sets the slot's outstanding flag and its fill permit.
+The next expected beat is already 0, because it wraps after each beat 3. Cache beats
+pass through E1 to E3 like transport beats, but they do not fill and are not
+dropped.
 
 Dependent loop
 ~~~~~~~~~~~~~~
@@ -415,22 +418,23 @@ may be added to the loop without first being entered here.
      - Outside the block
 
 The loop takes 7 cycles (calculation: edge 8 - edge 1) against the limit of 9,
-without contention. Edge 7 is the longest boundary path, about 440 um from a
-south-row engine (calculation: 142 um over the north engine and the row channel,
-25 um into the north strip, 273 um along it from the middle of column 0 to the
-centre). If placed timing fails there, a column request register is added and the
-loop becomes 8 cycles.
+without contention. Edge 7 is the longest boundary path, about 455 um from a
+south-row engine (calculation: 151 um over the row channel and the north engine,
+25 um into the north strip, 278 um along it from the middle of column 0 to the
+centre). A column request register there would make the loop 8 cycles. It was not
+needed, since flat timing of run t7 at the slow corner left +70.7 ps on the worst
+of these paths (``u_engine0`` to the read arbiter's skid).
 
 Throughput
 ~~~~~~~~~~
 
 The block takes one response beat a cycle and makes one node step per four cycles
 in aggregate. Each engine then needs one read every 32 cycles (calculation: 8
-engines x 4 cycles), against its limit of one every three. At ``SLOTS`` = 8 the
-block holds 64 reads, and one step per four cycles holds while a read takes no more
-than 249 cycles from the transport's sampling of the request to the block's sampling
-of beat 3 (calculation: 64 x 4 - 7). The transport may interleave reads to any
-depth that this allows.
+engines x 4 cycles), against its limit of one every three. With 12 slots in each
+engine the block holds 96 reads, and one step per four cycles holds while a read
+takes no more than 377 cycles from the transport's sampling of the request to the
+block's sampling of beat 3 (calculation: 96 x 4 - 7). The transport may interleave
+reads to any depth that this allows.
 
 Node cache
 ----------
@@ -463,9 +467,9 @@ Hit
    A hit queues the slot for the cache reader and marks the slot as reading that
    line. The reader serves hit slots in order. It reads the four beats in cycles
    without a fill write, into a two-entry cache beat buffer, and starts a read only
-   when the buffer has room for it. The reading mark clears when beat 3 has been read from the
-   SRAM. A line being read cannot be claimed, and a line being filled is not valid,
-   so it cannot hit.
+   when the buffer has room for it. The reading mark clears when beat 3 has been read
+   from the SRAM. A line being read cannot be claimed, and a line being filled is
+   not valid, so it cannot hit.
 Fill permit
    A slot's permit is set when its read is issued and cleared by an invalidate
    or root-write event. The clear wins over an issue at the same edge.
@@ -542,21 +546,82 @@ Timing
    * - Setup and hold uncertainty
      - 35 ps and 8 ps, all clocks and modes
    * - On-chip variation
-     - 5% on all paths, with extracted parasitics
+     - 5% early and late on cells and nets, with extracted parasitics
    * - SRAM cell delays
      - Derated by 10% instead of 5%, because their view is typical only
    * - Transport ports (``rdma_``)
-     - 765 ps input and output delay (65%), leaving 376 ps to a flop at the pin
-       (calculation: 1,176 - 765 - 35)
+     - 765 ps input and output delay of ``core_clk`` (65%)
    * - Queue-manager ports (``qm_``)
-     - 470 ps (40%), leaving 671 ps (calculation: 1,176 - 470 - 35)
+     - 470 ps of ``core_clk`` (40%)
    * - AHB-Lite ports (``ahb_``)
-     - 1,250 ps of ``fab_clk`` (50%), leaving 1,215 ps (calculation: 2,500 - 1,250 - 35)
+     - 1,250 ps of ``fab_clk`` (50%)
    * - All ports in ``shift`` and ``capture``
      - 5 ns of ``scan_clk`` input and output delay
    * - Partition ports
-     - Half the period on each side of the boundary, 588 ps input and output delay
-       in ``func`` (calculation: 1,176 / 2)
+     - 588 ps input and output delay in ``func``, half the period on each side of the
+       boundary
+
+Port windows
+~~~~~~~~~~~~
+
+A port budget counts from the mean clock arrival at the block's registers. The
+constraints time it from a reference register whose clock lies nearest that mean,
+about 680 ps after the clock pin at the slow corner. The outside launch is therefore
+delayed by the late derate on the reference register's clock, and the capturing
+register's clock is advanced by the early derate. The timer credits no common clock
+path to these two, so each input loses 5% of both latencies. The table derives the
+window left for the path from an input pin to its register at the slow corner,
+with the clock figures of the transport and AHB-Lite paths in the whole sign-off of
+run t7 (the queue-manager inputs take the transport's figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item (ps)
+     - ``rdma_``
+     - ``qm_``
+     - ``ahb_``
+   * - Period
+     - 1,176
+     - 1,176
+     - 2,500
+   * - Outside budget
+     - -765
+     - -470
+     - -1,250
+   * - Setup uncertainty
+     - -35
+     - -35
+     - -35
+   * - Late derate on the reference clock, 5% of 671 and 651 ps
+     - -34
+     - -34
+     - -33
+   * - Early derate on the capturing clock, 5% of 630 and 637 ps
+     - -32
+     - -32
+     - -32
+   * - Setup time of the scan flop
+     - -22
+     - -22
+     - -36
+   * - Left for the path from the pin to the register
+     - 288
+     - 583
+     - 1,114
+
+An output loses the same two derates, and the register's clock-to-output takes the
+place of the setup time. A port register whose clock comes earlier than the
+reference register's loses the difference as well. In run t7 the worst transport
+input (``rdma_rsp_tag[7]`` into the response pin register) had its register 41 ps
+ahead of the reference, so 248 ps were left against a path of 277 ps, most of it
+hold buffers::
+
+    1.4697 v input external delay
+    1.7466   data arrival time
+    1.7178   data required time
+   -0.0288   slack (VIOLATED)
 
 Every top-level output is driven from a register, and no path runs from an input
 port to an output port. ``rdma_req_valid`` and ``rdma_req_data`` pass a two-way
@@ -564,6 +629,9 @@ select by the skid's read pointer register. The constant bits ``rdma_req_data[12
 and ``qm_cpl_data[127:99]`` are tied, not registered. ``qm_cpl_ready`` goes into the
 load enables of the completion skid, and ``rdma_req_ready`` only into the read
 pointer and valid bits of the request skid.
+
+Clock crossings
+~~~~~~~~~~~~~~~
 
 In ``func`` the only paths between ``core_clk`` and ``fab_clk`` are the request and
 acknowledge levels into their ``sync_cell`` synchronizers, the core's reset state
@@ -577,114 +645,152 @@ asynchronous reset pins reach only the first stage of their ``reset_sync``.
 Floorplan
 ---------
 
-The calculated figures here are the first cut. The floorplan scripts set the
-outlines from the synthesized netlist, taps included, and the top's from the
-partition's abstract. The outlines that they set are given as measured from the
-layout runs.
+The floorplan scripts set the partition's outline from its synthesized netlist and
+the die from the partition's abstract. The derivations below use the figures that
+the scripts printed in runs e7 (partition) and t7 (top).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization is the area of standard cells, taps and macros over the partition's core
-area, measured after global placement. The limit is 52%.
+area, and its target is 52%. The core is sized at that target from the synthesized
+cell area, grown by the scan flops and by the buffers that placement repair adds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 22 40
+   :widths: 34 24 42
 
    * - Item
      - Figure
      - Derivation
-   * - Cell area at ``SLOTS`` = 8
-     - 3,900 um2
-     - Estimate, 27,000 instances at about 0.144 um2
-   * - Macro area
-     - 7,297 um2
-     - Calculation: 1,556.1 + 4 x 1,404.5 + 2 x 61.7
+   * - Synthesized cells, ``SLOTS`` = 12
+     - 4,136.6 um2
+     - 23,844 cells (e7)
+   * - Scan flops in place of plain flops
+     - +621.5 um2
+     - Area of each flop's scan version less its own
+   * - Growth from scan to placement
+     - 6%
+     - Repair buffers, as a share of the cell area
+   * - Logic area
+     - 5,043.6 um2
+     - (4,136.6 + 621.5) x 1.06
+   * - Macros
+     - 7,297.4 um2
+     - 33.25 x 46.80 + 4 x 16.72 x 84.00 + 2 x 5.51 x 11.20
    * - Taps
-     - about 1% of the core area
-     - Estimate
-   * - Core area needed
-     - 21,956 um2
-     - Calculation: (3,900 + 7,297) / (0.52 - 0.01)
+     - 132.1 um2
+     - A cap at each row end and a tap every 25 um, counted on a first guess of
+       the core
+   * - Core area
+     - 23,986.7 um2
+     - (5,043.6 + 7,297.4 + 132.1) / 0.52
+   * - Core
+     - 174.258 x 137.700 um
+     - Width from an aspect of 0.79, which brings the die near 2:1, rounded up to
+       3,227 sites of 0.054 um. Height 0.79 x 174.25 = 137.66 um, rounded up to an
+       even count of 510 rows of 0.27 um.
    * - Outline
-     - 170 x 130 um, 22,100 um2
-     -
-   * - Utilization of the outline
-     - 51.7%
-     - Calculation: (3,900 + 7,297 + 221) / 22,100
-   * - Cell area of one slot
-     - about 160 um2
-     - Calculation: 1,100 instances x 0.144 um2
-   * - Core area needed at ``SLOTS`` = 12
-     - about 23,200 um2
-     - Calculation: (3,900 + 640 + 7,297) / 0.51
-   * - Cell area at ``SLOTS`` = 8, synthesized
-     - 4,136.6 um2, and 621.5 um2 more for scan flops
-     - Measured, printed by the partition's floorplan script
-   * - Outline set by the flow
      - 174.258 x 139.860 um, 24,372 um2
-     - Measured, ``SIZE`` of the partition's LEF abstract
-   * - Utilization after global placement
-     - 51.6%
-     - Measured by the project's utilization script on the placement of the first
-       routed partition
+     - Core and a 1.08 um band on the north and south edges for the pins
+   * - Measured utilization
+     - 51.7% placed, 55% final
+     - e7, the final figure with the hold buffers
+
+Each macro carries a placement keep-out of 1.5 um on every side. The keep-outs are
+not counted in the utilization. Inside the core they block 953 um2 beyond the
+macros, so the standard cells and taps (5,175.7 um2) have 15,745 um2 of free rows
+and fill 33% of them.
 
 The beat datapath and the ``rsp_`` and ``req_`` pins lie along the north edge in word
-order. The four data SRAMs stand in the south of the partition as two back-to-back pairs, each an
-R0 macro with an MY macro to its east, so that each pin edge faces a logic channel.
-The cache beat buffer and the fill path sit in those channels. The context SRAM
-stands by the ``disp_`` and ``cpl_`` pins on the south edge, and the tag SRAMs beside
-``step_decide``. Macros are placed in R0 or MY only, never turned by 90 degrees, and
-each has a placement keep-out of 2 um on each side. The channel in front of a pin
-edge is at least 10 um wide, which leaves room for the hold buffers that the SRAM
-inputs need. The clock pin is at the middle of the north edge, and the ``cfg_``,
-``evt_`` and ``rst_n`` pins are on the west edge and the scan pins on the east edge.
+order. The four data SRAMs stand along the south edge as two back-to-back pairs, each
+an R0 macro with an MY macro to its east, so that every pin edge faces a logic
+channel (about 18, 28 and 28 um wide in e7). The cache beat buffer and the fill path
+sit in those channels. The context SRAM stands in the south-east corner by the
+``disp_`` and ``cpl_`` pins, its pins facing the second pair's, and the tag SRAMs
+stand back to back above the data SRAMs in the decision logic. No macro is turned by
+90 degrees. The clock pin is at the middle of the north edge, the ``cfg_``, ``evt_``
+and ``rst_n`` pins are on the west edge and the scan pins on the east edge.
 
-Die
-~~~
+Die, channels and strips
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Engines 0 to 3 stand in the north row from west to east and engines 4 to 7 below
-them, all in R0, so that column *c* holds engines *c* and *c* + 4. A 50 um strip
-north of the partitions holds the transport side of the top, and a 40 um strip south
-of them the queue-manager side.
+them, all in R0, so that column *c* holds engines *c* and *c* + 4. The transport side
+of the top lies in a strip north of the partitions and the queue-manager side in a
+strip south of them. The top places each partition on a grid of 0.432 x 2.16 um, where
+its pins meet the top's tracks (12 M3, 9 M5 and 8 sites in x, 45 M4 tracks and 8 rows
+in y).
+
+A channel may be at most 12 um wide. Each partition corner is snapped to the nearest
+grid point, which moves a row channel by up to 1.08 um and a column channel by up to
+0.432 um. The channel is therefore set to 10.8 um, the largest whole number of grid
+steps (5 x 2.16, 25 x 0.432) below 12 - 1.08 = 10.92 um. Its wires need far less. A
+column channel carries the side pins of the four partitions that face it (2 x 25 on
+the west edges, 2 x 10 on the east edges) and the column's clock branch. These 71
+wires meet 693 vertical tracks (300 on M3, 225 on M5, 168 on M7), or 519 after the
+router's 25% adjustment. The channel between the rows carries only the drops from M7
+to the pins of the two facing edges, so cells stay out of it except at the crossings
+with the column channels. The outer columns stand 8 um in from the die edge, for the
+side pins of those partitions.
+
+The strips carry the horizontal buses between the pins, the column registers and the
+units at the centre. Their heights follow from the wire count at the busiest cut,
+next to the centre. Horizontal signal tracks are on M4 (pitch 0.048 um) and M6
+(pitch 0.064 um), 36.5 tracks for each um of height, or 27.3 after the router's 25%
+adjustment for the supply straps and cell access.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 14 50 14 22
+
+   * - Strip
+     - Wires at the cut
+     - Least height
+     - Set, and tracks used
+   * - North
+     - 935. The beat spine 527 (512 data, 4 slot, 2 beat, 1 error, 8 engine
+       valids) and the requests of four engines 4 x 102 (64 address, 32 remote key,
+       4 slot, valid, taken).
+     - 34.2 um
+     - 50 um, 68%
+   * - South
+     - About 577. The dispatch spine 189 (64 key, 64 root, 32 remote key, 16 ID,
+       3 tree, 8 valids, 2 events), two column completion buses 2 x 99, 4 context
+       credits, 17 ``cfg_``, 28 ``evt_``, and 141 for the root-table write and the
+       register read.
+     - 21.1 um
+     - 40 um, 53%
+
+The rest of the height holds the strips' logic, the supply straps and the band of
+40 rows (10.8 um) along each partition edge that holds the drivers of the column
+broadcasts. A taller strip would move the die away from 2:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
    * - Item
      - Figure
      - Derivation
    * - Width
-     - 716 um
-     - Calculation: 4 x 170 + 3 x 12
+     - 745.632 um
+     - 8 + 4 x 174.258 + 3 x 10.8 + 8, snapped up to the grid
    * - Height
-     - 362 um
-     - Calculation: 2 x 130 + 12 + 50 + 40
+     - 382.320 um
+     - 40 + 2 x 139.860 + 10.8 + 50, snapped up to the grid
    * - Aspect ratio
-     - 1.98:1, long side east-west
-     - Calculation: 716 / 362
-   * - Channels between partitions
-     - 12 um
-     -
-   * - Channels set by the flow
-     - 10.8 um between partitions and 8 um from the outer columns to the die edge
-     - Setting of the top's floorplan script
-   * - Die of the first routed top
-     - 717.552 x 371.520 um
-     - Measured, first top floorplan, on an earlier partition outline
-   * - Die on the current abstract
-     - 745.632 x 382.320 um, north strip 50.220 um, south strip 41.040 um
-     - Measured, outline file of the top's floorplan redone on the
-       174.258 x 139.860 um abstract. The routed figures in :doc:`verification` come
-       from the earlier outline.
-   * - Channels after snapping to the partition grid
+     - 1.95:1, long side east-west
+     - 745.632 / 382.320
+   * - Channels after snapping
      - 10.638, 10.638 and 11.070 um between columns, 11.340 um between rows
-     - Measured, the same outline file
+     - t7
+   * - Strips after snapping
+     - North 50.220 um, south 41.040 um
+     - t7
 
 The north strip carries the transport pins in the middle of the north edge, the
-response pin register beside them, a beat spine running east and west to the four
+response pin register beside them, the beat spine running east and west to the four
 column registers, and the read arbiter at the centre. The south strip mirrors it for
 the queue manager, with ``lookup_dispatch`` and the completion merge at the centre,
 ``register_file`` to the west and ``ahb_slave`` in the south-west corner.
@@ -692,50 +798,21 @@ the queue manager, with ``lookup_dispatch`` and the completion merge at the cent
 A column register drives its north engine directly and its south engine over the
 north one on M7. Dispatch and completion wires reach the north row over the south
 row in the same way. Buffers cannot sit over a partition, so these crossings are
-single unbuffered M7 runs of about 150 um.
-
-The strip heights follow from their horizontal wire counts at the busiest cut, next
-to the centre. Horizontal signal tracks are on M4 (pitch 0.048 um) and M6 (pitch
-0.064 um). Global routing takes 25% off them for the strips' supply straps and cell
-access.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Strip
-     - Wires at the cut (calculation)
-     - Tracks (calculation)
-   * - North, 50 um
-     - 935: beat spine 527 (512 data, 4 slot, 2 beat, 1 error, 8 engine valids),
-       requests of four engines 4 x 102 (64 address, 32 remote key, 4 slot, valid,
-       taken)
-     - 1,367 (50 / 0.048 + 50 / 0.064 = 1,822, less 25%), 68% used
-   * - South, 40 um
-     - About 577: dispatch spine 189 (64 key, 64 root, 32 remote key, 16 ID,
-       3 tree, 8 valids, 2 events), two column completion buses 2 x 99,
-       4 context credits, 17 ``cfg_``, 28 ``evt_``, root-table write and register
-       read 141
-     - 1,094 (40 / 0.048 + 40 / 0.064 = 1,458, less 25%), 53% used
-
-Over each partition the top's vertical wires use M7, with 2,656 tracks across the
-170 um width (calculation: 170 / 0.064). Over a north engine run the 622 wires of
+single unbuffered M7 runs of about 150 um. Over a north engine run the 622 wires of
 the south engine's north edge (520 ``rsp_``, 101 ``req_``, ``req_taken``), 23% of
-those tracks before the top's supply straps. Over a south engine run the 281 wires
-of the north engine's south edge. The 25 wires of each partition's west edge and the
-10 of its east edge run in the vertical channels, which is why the outer columns stand
-8 um in from the die edge.
+the 2,722 M7 tracks across the partition before the top's supply straps. Over a south
+engine run the 281 wires of the north engine's south edge.
 
 Pins
 ~~~~
 
-Signal pins are on M5 on the north and south edges and on M4 on the east and west
-edges, at both levels. A pitch of four tracks (0.192 um) is assumed in the figures
-below. A partition has its transport pins on the north edge, dispatch and completion
-on the south edge, ``cfg_``, ``evt_`` and ``rst_n`` on the west edge, and ``scan_``
-and ``test_mode`` on the east edge. The side pins are reached from the south strip,
-which holds ``register_file`` and the reset distribution, along the vertical
-channels.
+Signal pins are on M4 on the east and west edges at both levels. On the north and
+south edges they are on M5 at the top and on M3 and M5 in the partition. A pitch of
+four tracks (0.192 um) is assumed in the figures below. A partition has its
+transport pins on the north edge, dispatch and completion on the south edge,
+``cfg_``, ``evt_`` and ``rst_n`` on the west edge, and ``scan_`` and ``test_mode``
+on the east edge. The side pins are reached from the south strip, which holds
+``register_file`` and the reset distribution, along the vertical channels.
 
 .. list-table::
    :header-rows: 1
@@ -748,7 +825,7 @@ channels.
    * - Top north
      - ``rdma_`` and ``core_clk``, in the middle
      - 665
-     - 128 um of 716
+     - 128 um of 746
    * - Top south
      - ``qm_``, in the middle
      - 261
@@ -765,7 +842,7 @@ channels.
    * - Partition north
      - ``rsp_``, ``req_``, ``req_taken``, ``clk`` at the middle
      - 623
-     - 120 um of 170
+     - 120 um of 174
    * - Partition south
      - ``disp_``, ``disp_credit``, ``cpl_``
      - 281
@@ -803,13 +880,8 @@ Each column has one branch. The branch serves the column's north-strip registers
 the north engine's clock pin, drops down the vertical channel on the side of the
 column towards the die centre, serves the south engine's clock pin from the row
 channel, and ends at the column's south-strip registers. Each path between a column
-register and its two engines therefore shares most of its clock path, and loses
-little to on-chip variation. The top's tree is balanced to each partition's clock
-latency as stated by its timing view.
-
-The longest route is about 700 um, from the entry to the south-west corner of the
-south strip (calculation: 182 um of trunk to the branch of column 0, 342 um down to
-the middle of the south strip, 176 um west to the corner).
+register and its two engines therefore shares most of its clock path. The top's tree
+is balanced to each partition's clock latency as stated by its timing view.
 
 .. list-table::
    :header-rows: 1
@@ -821,6 +893,45 @@ the middle of the south strip, 176 um west to the corner).
      - 50 ps at most
    * - Insertion delay from the ``core_clk`` pin to every such register
      - 500 ps at most
+
+The latency splits between the levels as follows, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Figure
+     - Source
+   * - Partition tree, clock pin to its flops
+     - 338.2 ps
+     - e7, latest flop, skew 43.4 ps
+   * - Partition latency stated by its timing view
+     - 303.6 ps
+     - t7, balance stage
+   * - Top, ``core_clk`` pin to the latest partition clock pin
+     - 376.2 ps
+     - t7, balance stage
+   * - Top registers, aimed at the partition pin plus the view's latency
+     - 679.7 ps
+     - t7, 376.2 + 303.6
+   * - Partition flops
+     - about 680 to 714 ps
+     - 376.2 + 303.6 to 376.2 + 338.2
+
+With 338 ps inside a partition, the 500 ps insertion target leaves the top about
+160 ps from its pin to the partition pins, against the 376 ps that the route from
+the middle of the north edge to the far partitions took. Run t7 measured 772.4 ps of
+insertion and 127.5 ps of skew across the block, and both targets stay open.
+
+The 5% derates act on the whole latency. A path loses the late derate on its
+launching clock and the early derate on its capturing clock, except on the part of
+the two clock paths that they share, which the timer credits back. A path whose two
+clocks share nothing past the pin, such as a port path timed from its reference
+register, loses 0.05 x 680 + 0.05 x 700 = 69 ps of the 1,176 ps period. A path from a
+column register to its engines shares the column's branch and loses only on the part
+after the split, which is why each column has one branch for its strip registers and
+both engines.
 
 ``fab_clk`` enters on the west edge and serves only the AHB-Lite slave and its
 synchronizers in the south-west corner. ``scan_clk`` enters on the east edge and
@@ -894,11 +1005,38 @@ Base Vt is RVT, used for flops and clock buffers. LVT and SLVT are used for timi
 Power and IR drop
 -----------------
 
-The static IR drop is at most 3% of the supply on each rail. The levels' drops add,
-so the limit is shared as 2% at the top, from the M9 supply sources down to the
-partitions' M6 pins, and 1% in the partition, from its M6 pins to its cells. At the
-typical corner, where the workload's power is taken, that is 14 mV and 7 mV
-(calculation: 0.7 V x 2% and 0.7 V x 1%).
+The static IR drop is at most 3% of the supply on each rail. The two levels' drops
+add, because the partition's cells draw through the top's grid and then their own,
+so the limit is shared between them. At the typical corner, where the workload's
+power is taken, 1% of 0.7 V is 7 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 32
+
+   * - Level
+     - Path
+     - Share
+     - Measured
+   * - ``btree_top``
+     - M9 supply sources to the partitions' M6 straps
+     - 2%, 14 mV
+     - VDD 1.94%, VSS 2.10% (t7, open)
+   * - ``btree_engine``
+     - M6 pins to the cells
+     - 1%, 7 mV
+     - 0.53% (e7)
+   * - Sum
+     -
+     - 3%
+     - 2.63% on VSS
+
+The top takes the larger share because its grid carries the whole block's current,
+357 mW at the typical corner in the whole sign-off of run t7 (510 mA at 0.7 V), from
+the bumps across the strips and over the partitions. A partition's grid carries only
+its own 42.3 mW (60 mA, e7) over at most 174 um, on straps 2.7 um apart.
+
+The SRAM powers below are estimates.
 
 .. list-table::
    :header-rows: 1
