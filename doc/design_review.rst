@@ -190,3 +190,200 @@ miss their targets on the first routed top (R9, S4).
        body, then writes the new header with the lock clear. The order is stated
        with the node format.
      - Protocol model, whose writer keeps that order, ``+test=writer``
+
+Review of the top's clock change after t7
+-----------------------------------------
+
+A change to the top's layout flow was reviewed before it landed. At the clock tree
+stage it builds a placed route of BUFx24 stages from the ``scan_clk`` pin to both
+clock muxes. In the routed-tree balance a clock gate's delay stage whose output slew
+is over 60 ps takes the feeder's cell (BUFx16f). The last timing round gets one mode
+for each mode and corner, and the layout stages read copies of the kit's sequential
+libraries without the condition on the clock gates' arcs. The M8 and M9 supply mesh
+goes from a pitch of 25 um to 12.5 um.
+
+The checks read t7's routed databases (``8_route``, ``8_balance`` and ``9_eco``, each
+with its extracted wires) and t7's sign-off reports. The new scan route was read on a
+build of the change in the top's build folder, which has had no sign-off. The
+router's timer ran on one thread with the partition views now in the build, so its
+figures can differ by a few ps from those recorded for t7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 45 8 22
+
+   * - Case
+     - Checked
+     - Finding
+     - Severity
+     - To follow
+   * - C1
+     - ``scan_clk`` arrival, early and late, at both mux inputs in ``shift`` at SS
+       and FF, on t7 and on the build of the change. The hold report of t7's
+       sign-off at FF.
+     - The sign-off report shows the loss that the change aims at. The run to the
+       core mux counts early on the launch side (248.0 ps at its last buffer) and
+       late on the capture side (277.5 ps), with no reconvergence credit. The new
+       route shortens the run at FF from 263.4 and 295.0 ps (early and late) to
+       227.7 and 259.2 ps, but the spread between early and late, which is what
+       each test-mode hold window loses, stays at 31.5 ps (t7 31.6 ps). At SS it
+       falls from 60.1 to 46.7 ps, where hold does not bind. The stages stand 149 to
+       186 um apart on minimum-width wire (C2), each sees 60 to 100 ps of input slew
+       at FF, and the extracted wire delays do not scale with the corner. The comment
+       on the route counts four stages to each mux, where there are five.
+     - Medium
+     - Count on no gain in the hold windows at FF. Time the paths that failed in t7
+       (``qm_cpl_ready`` at FF and TT) on the next build. A shorter common run needs
+       shorter wires between stages or a wire that the router keeps wide, measured
+       again at FF.
+   * - C2
+     - Routed shapes of the nets under the wide rules in t7's final DEF, and of the
+       eight new scan nets in the build of the change.
+     - Every routed segment of the 23 nets under ``clock_trunk``, of the 246 nets
+       under ``column_wide`` and of the new scan nets is written as TAPER, at the
+       layer's least width and default spacing. The router's log states that it
+       keeps wide-rule wires at the least width because the cuts under them would
+       have to be as wide as the metal. The trunk and the widened column nets have
+       therefore not been wider than minimum, and the scan route will not be either.
+       The t7 record gives 246 nets at double width as the reason for the electrical
+       pass, which does not hold. Router DRC was clean at every stage of the build.
+     - Medium
+     - Give the rules a width and vias that the router can keep, or drop them and
+       let the figures stand on minimum-width wire. Restate the reason in the t7
+       record.
+   * - C3
+     - Arrival at both mux inputs, and the mean late arrival of the core and the fab
+       registers, in ``shift``, t7 against the build of the change.
+     - The two legs now reach their muxes within 8 ps of each other at FF and 10 ps
+       at SS (t7 35 and 64 ps). The fab registers come 56 ps before the core
+       registers' mean at FF and 36 ps at SS (t7 74 and 73 ps), so the change
+       reduces the offset that the crossings of ``capture`` are padded for. The
+       offset that remains does not come from this change.
+     - None
+     - Nothing for this change.
+   * - C4
+     - Masters of the new cells, slews on the new nets, and the route after the last
+       timing round of the build.
+     - BUFx24 and BUFx16f are RVT cells of the cell list, as in the trunk. The slew
+       at the mux inputs is 11.4 ps at FF and 18.6 ps at SS. The largest slew on the
+       route, 110.9 ps at a stage input at SS (100.5 ps at FF), is within the
+       library limits, and no register clock pin is on these nets. The timing round
+       left the route intact, with a BUFx24 at the port, which is what sign-off's
+       check of port buffers asks for.
+     - None
+     - Nothing for this change.
+   * - C5
+     - Output slew of each delay stage in front of the top's 20 clock gates at SS on
+       t7, before the balance (``8_route``, which round 0 reads) and after it
+       (``8_balance``).
+     - Before the balance the largest output slew of any stage is 34.7 ps, so no
+       stage passes 60 ps and none takes the feeder's cell. The slow stages appear
+       only once round 0 has moved them to the corner of their run. There each one
+       drives the second half of the run at 73 to 120 ps, and the root entries'
+       gates see 105 to 158 ps at ``CLK``. The build of the change printed ten moves
+       and no swap. The late gates stay, and with them the skew miss (127.5 ps
+       against 50 ps in t7).
+     - Medium
+     - Choose the cell of a moved stage at its new place, after the move, and let
+       rounds 1 and 2 time it on routed wires. BUFx16f's input takes 2.18 fF against
+       0.51 fF for BUFx4, so ten swapped stages on the run of ``clock_gates_1_south``
+       add about 17 fF to its first half, which those rounds must see.
+   * - C6
+     - The register that the port budgets count from in the last timing round, with
+       the former single mode and with one mode a corner, on ``8_balance`` (the
+       round's input). Its place against the mean once the extracted wires are read,
+       and the registers in the constraints of t7's sign-off.
+     - Sign-off's procedure picks the register while the constraints are read, and
+       the round reads them before any parasitics. The pick therefore rests on
+       arrivals without wires (a mean of 395.7 ps at SS against 638.0 ps with
+       them). At SS both schemes pick ``u_register_file.events[19]``, which is also
+       the nearest register at SS alone, and which lies 23.6 ps before the SS mean
+       on the wires. At FF the new pick (``u_read_arbiter.engine_req_taken[5]``)
+       lies 6.7 ps before the FF mean, against 14.0 ps for the old one. Sign-off's
+       registers lie within 6 ps of the mean on the same wires. The gap of about
+       30 ps between the flow and sign-off on the ``func`` inputs at SS (t6, t7)
+       comes mainly from picking without wires, and the change leaves those inputs
+       as they were. In ``shift`` and ``capture`` at SS (on ``9_eco``) the new pick lies
+       1.6 ps after the mean and sign-off's 6.2 ps before it, so the flow is now
+       about 8 ps optimistic on input hold there.
+     - High
+     - Read the constraints only once the wires' parasitics are in (the balance
+       stage's SPEF can be read first), in this round and in each stage that loads
+       with the tree built. Print the picked register of each mode and corner in the
+       stage log and compare them with sign-off's before the next whole sign-off.
+       The split into one mode a corner can stay. The t7 record can name the
+       register that the flow took.
+   * - C7
+     - How the round keeps sign-off's procedure to one scene.
+     - It renames the timer's ``sta::scenes`` while a mode's constraints are read.
+       Only the router's timer takes the branch of the procedure that calls it.
+       Under OpenROAD's own timer the procedure measures arrivals another way, the
+       filter has no effect there, and what that branch picks with one mode a
+       corner was not checked. The round now depends on the inner working of a file
+       that the project does not own.
+     - Low
+     - Keep the filter with the router's other hooks, where a change of tools will
+       find it, and let the round fail when the procedure has not called it.
+   * - C8
+     - Corners of the round against those of sign-off.
+     - Sign-off times setup and hold at SS, TT and FF, and picks a third register at
+       TT (``u_response_router.column[2].data[193]`` in ``shift``). In t7 hold
+       failed at TT in ``shift`` and ``capture`` (-6.3 ps on 31 endpoints) as well
+       as at FF. The round defines slow and fast scenes only, so it matches
+       sign-off at two of the three corners.
+     - Medium
+     - Add typical scenes for the three modes with the partition's typical view, or
+       record why TT is left to the margin of the FF repair.
+   * - C9
+     - Arrivals at the clock gates' outputs, clocked register pins and the worst
+       hold in ``shift`` on t7's ``9_eco`` (SS and FF), once with the kit's
+       sequential libraries and once with the copies that sign-off reads.
+     - The results are the same. Both edges reach the gates' outputs at the same
+       times (``root[7]``'s gate rises at 637.0 ps at FF), all 5,935 register clock
+       pins have a ``scan_clk`` arrival in both at SS, and the worst hold at FF is
+       -24.89 ps in both.
+       The router's timer already passes the conditional arc, so the copy changes no
+       timing, while its signature reruns every top stage. The copy removes the
+       condition in four groups of each ICG (the falling arc, the pulse-width check
+       on ``CLK`` and two power groups), where sign-off's copy removes it from the
+       falling arc alone. The layout thus reads libraries that differ from
+       sign-off's, and from those of the partition's flow, which reads the kit's
+       files. No run shows the check after the edit failing on a bad input.
+     - Low
+     - Drop the copy. If a timer is found that needs it, edit the falling arc alone,
+       as sign-off does, for both levels.
+   * - C10
+     - Whether the change moves anything that the top takes from the partition.
+     - The new cells stand ahead of the core mux or on the top's gates. The balance
+       still aims the top registers at the latest partition pin plus the middle of
+       the view's clock latency (346.4 + 302.9 = 649.3 ps at SS in the build of the
+       change), and the test modes still time the partitions by their functional
+       views, as in t7.
+     - None
+     - Nothing for this change.
+   * - C11
+     - The grid settings, the feed points of the top's sign-off configuration and
+       the script that writes them.
+     - At 25 um the VDD pads of the bump grid in :doc:`integration` had no VDD strap
+       under them (a pad from 17 to 33 um lies between straps at 9.28 and 34.28 um),
+       and their feed points stood 9.28 um off the bump, outside the pad. At 12.5 um
+       each VDD pad covers one VDD strap (21.78 um) and each VSS pad two (43.58 and
+       56.08 um), so the pads now sit on their straps as the integration notes
+       assume. The feed points follow from the grid and must be written again with
+       it, and the nearest-strap rule still feeds only one of a VSS pad's two
+       straps. M8 and M9 carry no signals. No IR check has run on the new grid (t7
+       VSS 2.10% against 2%).
+     - Low
+     - Land the grid with its new feed points and apart from the clock change. Run
+       sign-off's IR check on it before it is taken as the remedy for the VSS miss,
+       and state the pitch and its reason under Power in the integration notes.
+
+The change landed with these follow-ups, built as run t11 (``runs/top_closure.rst``). C6: the last timing round
+extracts the routed wires before it reads any constraints, so the reference registers are picked on them (on t8's
+routed top the flow's reference at SS then lay 12 ps from sign-off's, against 25 ps before). C5: a gate's delay stage takes the feeder's
+cell once round 0 has moved it to the corner of its run, and a gate still late with one stage left has that stage
+swapped in the rebalancing rounds. C8: the round has typical scenes for the three modes. C9: the copy of the
+sequential libraries was dropped. C7: the round fails if the arrival procedure picked a register without asking for
+the scenes. C1's comment was corrected. C2 (the router writes wide-rule nets at minimum width) and C11 (no IR run
+on the new grid at the time) are answered by the whole sign-off of the release run, and C2 stays listed in the
+integration notes.

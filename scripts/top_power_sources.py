@@ -60,7 +60,10 @@ def main():
                         points.append(f'["{args.layer}", {nearest:.3f}, {feed:.3f}]')
                 x += pitch
             y += pitch
-        print(f"sources.{net} = [{', '.join(points)}]")
+        print(f"sources.{net} = [")
+        for start in range(0, len(points), 5):
+            print(f"    {', '.join(points[start:start + 5])},")
+        print("]")
         print(f"# {net}: {len(points)} points", file=sys.stderr)
 
 

@@ -81,6 +81,24 @@ proc rebalance_clocks {stage_master stage_delay round} {
     }
     foreach {inst pin count early late stages} $groups {
         set change [expr {int(round(($target - ($early + $late) / 2.0) / $stage_delay))}]
+        # a group still late with all but its first stage gone has its remaining stages in the feeder's cell, but
+        # for a stage at the end of a long run, whose larger input would slow the run's edge further (0.321 ns
+        # against 0.32 in t11)
+        if {$change < -$stages} {
+            set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+            while {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+                set stage [$driver getInst]
+                set input [get_pins [$stage getName]/A]
+                if {[[$stage getMaster] getName] ne [dict get $::clock_trunk_cells feeder]
+                    && max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) < $::clock_stage_slew_in} {
+                    $stage swapMaster [[ord::get_db] findMaster [dict get $::clock_trunk_cells feeder]]
+                    lappend added $stage
+                    lappend touched [[[$stage findITerm A] getNet] getName] [[[$stage findITerm Y] getNet] getName]
+                    puts [format "clock rebalance %d: %s takes %s" $round [$stage getName] [dict get $::clock_trunk_cells feeder]]
+                }
+                set driver [[[$stage findITerm A] getNet] getFirstOutput]
+            }
+        }
         set change [expr {max($change, -$stages)}]
         for {set index 0} {$index < $change} {incr index} {
             lappend touched [[[$inst findITerm $pin] getNet] getName]
@@ -110,6 +128,7 @@ proc split_gate_runs {aim} {
     set moved {}
     set nets {}
     set slow {}
+    set strong {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
             continue
@@ -123,6 +142,18 @@ proc split_gate_runs {aim} {
         if {$stage eq "" || $driver eq "NULL"} {
             continue
         }
+        # a stage of the delay cell that drives the run itself came out up to 210 ps slow (t7: the gates of
+        # column 2 and of root entries 3 to 5, 60 to 80 ps after the rest); such a stage takes the feeder's cell
+        set next [[[$inst findITerm CLK] getNet] getFirstOutput]
+        while {$next ne "NULL" && [string match clock_delay_* [[$next getInst] getName]]} {
+            set cell [$next getInst]
+            set output [get_pins [$cell getName]/Y]
+            if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > $::clock_stage_slew
+                && [[$cell getMaster] getName] ne [dict get $::clock_trunk_cells feeder]} {
+                lappend strong $cell
+            }
+            set next [[[$cell findITerm A] getNet] getFirstOutput]
+        }
         set pin [get_pins [$stage getName]/A]
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew > $aim} {
@@ -130,6 +161,14 @@ proc split_gate_runs {aim} {
         }
     }
     # every slew is read before any stage moves, since a moved stage's wires lose their extracted values
+    foreach cell [lsort -unique $strong] {
+        puts [format "clock split: %s takes %s" [$cell getName] [dict get $::clock_trunk_cells feeder]]
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster [dict get $::clock_trunk_cells feeder]]
+        $cell setDoNotTouch 1
+        lappend moved $cell
+        lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm Y] getNet] getName]
+    }
     foreach {stage feeder slew} $slow {
         lassign [$feeder getLocation] fx fy
         lassign [$stage getLocation] sx sy
@@ -151,6 +190,10 @@ proc split_gate_runs {aim} {
             continue
         }
         $stage setLocation {*}$place
+        # at the corner the stage drives the second half of the run
+        $stage setDoNotTouch 0
+        $stage swapMaster [[ord::get_db] findMaster [dict get $::clock_trunk_cells feeder]]
+        $stage setDoNotTouch 1
         lappend moved $stage
         lappend nets [[[$stage findITerm A] getNet] getName] [[[$stage findITerm Y] getNet] getName]
         puts [format "clock split: %s at %.0f ps of slew, moved to %.1f %.1f" [$stage getName] $slew \
@@ -173,6 +216,10 @@ proc first_load {net} {
 # which stages are added or dropped, placed beside their cells; only the nets that they touch are routed again
 # slew at a gate's first delay stage above which that stage moves to the corner of its run, in the constraints' unit
 set clock_split_slew 250
+# output slew of a gate's delay stage above which it takes the feeder's cell
+set clock_stage_slew 60
+# input slew of a late gate's stage above which it keeps its cell
+set clock_stage_slew_in 150
 load_stage 8_route 1
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]

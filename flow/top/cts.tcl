@@ -25,6 +25,9 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+foreach net [build_scan_clock [dict get $clock_trunk_cells trunk]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
 detailed_placement
 
 # trees below the taps and clock gates, and on fab_clk

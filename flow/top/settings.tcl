@@ -26,8 +26,11 @@ set rail_width 0.018
 set strip_strap_pitch 10.8
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+# the M8 and M9 mesh carries the whole block's current, 0.51 A a rail (357 mW at 0.7 V in t7), from the bumps
+# to the M7 straps; M9 reads 0.4 ohm a square, and at 1.6 um every 25 um VSS dropped 2.10% against 2% (t7), so
+# the pitch is halved, which doubles the mesh's conductance (M8 takes no strap wider than 2.0 um)
 set upper_strap_width 1.6
-set upper_strap_pitch 25.0
+set upper_strap_pitch 12.5
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -64,6 +67,9 @@ set clock_max_skew 25
 set hold_margin 5
 # after routing, on extracted wires: sign-off read fast-corner hold 11 ps worse than the flow's last estimate (t2)
 set eco_hold_margin 10
+# the flow picks the port budgets' reference register as sign-off does, yet read the port paths 12 ps better (t8)
+set eco_setup_margin 15
+set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_buffer_percent 40
 
 # routing

@@ -10,7 +10,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v)) $(addprefix rtl/common/,clock_gate.v c
 TOP_SDC_FUNC = constraints/btree_top_func.sdc
 TOP_SDC_SHIFT = constraints/btree_top_shift.sdc
 TOP_SDC_CAPTURE = constraints/btree_top_capture.sdc
-TOP_VIEWS = $(TOP_ENGINE_VIEWS)/btree_engine.func.SS.lib $(TOP_ENGINE_VIEWS)/btree_engine.func.FF.lib $(TOP_ENGINE_VIEWS)/btree_engine.lef
+TOP_VIEWS = $(TOP_ENGINE_VIEWS)/btree_engine.func.SS.lib $(TOP_ENGINE_VIEWS)/btree_engine.func.FF.lib $(TOP_ENGINE_VIEWS)/btree_engine.func.TT.lib $(TOP_ENGINE_VIEWS)/btree_engine.lef
 TOP_COMMON = flow/common.tcl flow/top/settings.tcl flow/top/top.tcl flow/dont_use_flow.txt $(TOP_SDC_FUNC) $(FLOW_HOOKS) $(TOP_VIEWS)
 
 TB = $(TOP_BUILD)
@@ -32,6 +32,7 @@ endef
 TOP_LAYOUT_ENV = BUILD_DIR=$(TB) DESIGN=$(TOP) \
 	LIB_FILES="$(LIBS_SS) $(TOP_ENGINE_VIEWS)/btree_engine.func.SS.lib" \
 	FAST_LIB_FILES="$(LIBS_FF) $(TOP_ENGINE_VIEWS)/btree_engine.func.FF.lib" \
+	TYPICAL_LIB_FILES="$(LIBS_TT) $(TOP_ENGINE_VIEWS)/btree_engine.func.TT.lib" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_ENGINE_VIEWS)/btree_engine.lef" \
 	SDC_FILE=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) TOP_SDC_CAPTURE=$(TOP_SDC_CAPTURE) DONT_USE_FILES="$(TOP_CELL_DIR)/dont_use.txt flow/dont_use_flow.txt" THREADS=$(TOP_THREADS)
 

@@ -969,3 +969,186 @@ proc hold_clock_cells {} {
     }
     puts "clock cells held: $held"
 }
+
+# scan_clk enters at the south-east corner and reaches both clock muxes, at the north edge's middle and the
+# south-west corner; the repairs had strung weak buffers along it, 0.25 ns at FF, and the timer credits no common
+# path to a port's reference register, so a tenth of that run came off every test-mode hold window (t7). It now
+# runs through placed stages of the trunk's cell, five to each mux, west along the south strip to the middle
+# channel, where it splits north and west, so that both trees start within 8 ps of each other at FF (t8)
+proc build_scan_clock {master} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm scan_clk] getNet]
+
+    # the mux inputs that scan_clk reaches, and the buffers on the way
+    set targets [dict create]
+    set old {}
+    foreach {leg mux} {core u_core_clock_mux.u_mux fab u_fab_clock_mux.u_mux} {
+        foreach iterm [[$block findInst $mux] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set chain {}
+            while {$net ne $port_net} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                lappend chain [$driver getInst]
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$net eq $port_net} {
+                dict lappend targets $leg $iterm
+                foreach inst $chain {
+                    lappend old [$inst getName]
+                }
+            }
+        }
+    }
+    foreach leg {core fab} {
+        if {![dict exists $targets $leg] || [llength [dict get $targets $leg]] != 1} {
+            error "scan clock: scan_clk reaches no single input of the $leg clock mux"
+        }
+    }
+
+    # places, in microns
+    set rows [partition_rows]
+    set west [[$block findInst u_engine1] getBBox]
+    set east [[$block findInst u_engine2] getBBox]
+    set middle_x [expr {([$west xMax] + [$east xMin]) / 2.0 / [$block getDefUnits]}]
+    set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+    set pin_x [expr {[microns [$pin_box xMin]] - 4.0}]
+    set strip_y [expr {[dict get $rows south_bottom] / 2.0}]
+    set drop_y [expr {([dict get $rows south_top] + [dict get $rows north_bottom]) / 2.0 + 0.5}]
+    set north_y [expr {[dict get $rows north_top] + 4.0}]
+    set fab_box [[$block findInst u_fab_clock_mux.u_mux] getBBox]
+    set fab_x [expr {[microns [$fab_box xMax]] + 4.0}]
+
+    foreach iterm [dict values $targets] {
+        $iterm disconnect
+    }
+    set entry [clock_cell $master clock_scan_entry $pin_x $strip_y]
+    [$entry findITerm A] connect $port_net
+    set run [clock_cell $master clock_scan_run [expr {($pin_x + $middle_x) / 2.0}] $strip_y]
+    [$run findITerm A] connect [clock_net $entry clock_scan_entry]
+    set split [clock_cell $master clock_scan_split [expr {$middle_x - 2.0}] $strip_y]
+    [$split findITerm A] connect [clock_net $run clock_scan_run]
+    set split_net [clock_net $split clock_scan_split]
+    set nets [list $port_net [[$entry findITerm Y] getNet] [[$run findITerm Y] getNet] $split_net]
+    foreach {leg places target} [list \
+        core [list [list [expr {$middle_x - 2.0}] $drop_y] [list [expr {$middle_x - 2.0}] $north_y]] [dict get $targets core] \
+        fab [list [list [expr {($middle_x + $fab_x) / 2.0}] $strip_y] [list $fab_x $strip_y]] [dict get $targets fab]] {
+        set net $split_net
+        set index 0
+        foreach place $places {
+            set stage [clock_cell $master clock_scan_${leg}_$index {*}$place]
+            [$stage findITerm A] connect $net
+            set net [clock_net $stage clock_scan_${leg}_$index]
+            lappend nets $net
+            incr index
+        }
+        $target connect $net
+    }
+
+    # the buffers left without loads, from the muxes back
+    set removed 0
+    foreach name $old {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+    $port_net setSigType CLOCK
+    puts "scan clock: [llength $nets] nets, $removed old buffers taken out"
+    return $nets
+}
+
+# hold buffers on failing setup paths that hold no longer needs: the round pads hold while the wires that it cut
+# are still unrouted and read as bare pins, and the routed top then showed up to 37 ps more hold slack than the
+# margin on input paths that missed setup by 19 ps (t8). Each buffer on a path short of the setup margin goes
+# while the hold slack through it, less its own delay at the fast corner, stays above the hold margin. Returns the nets that were merged.
+proc trim_hold_buffers {margin setup_margin} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [$end pin]
+    }
+    set removed 0
+    set nets {}
+    foreach pin [lsort -unique $ends] {
+        set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+        set holds {}
+        foreach step [[$path path] pins] {
+            set cell [get_full_name [$step instance]]
+            if {[string match hold* $cell] && $cell ni $holds} {
+                lappend holds $cell
+            }
+        }
+        foreach cell $holds {
+            if {[get_property $pin slack_max] >= $setup_margin} {
+                break
+            }
+            set input [get_pins $cell/A]
+            set output [get_pins $cell/Y]
+            set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+            if {[get_property $output slack_min] - $delay < $margin} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst $cell]
+            if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+                continue
+            }
+            set net [[$inst findITerm A] getNet]
+            lappend nets [$net getName]
+            remove_buffers $cell
+            incr removed
+        }
+    }
+    puts [format "hold trim: %d buffers taken off %d failing setup ends" $removed [llength [lsort -unique $ends]]]
+    return [lsort -unique $nets]
+}
+
+# hold ends that the repair left short, padded one buffer at a time where setup can take it: repair_timing leaves
+# a few ends in each round, and sign-off read the flow's last hold slack about 8 ps worse on input paths (t10).
+# Returns the new buffers and the nets whose pins changed.
+proc pad_hold_ends {margin setup_margin master} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [$end pin]
+    }
+    set block [ord::get_db_block]
+    set added {}
+    set nets {}
+    foreach pin [lsort -unique $ends] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        for {set index 0} {$index < 3 && [get_property $pin slack_min] < $margin} {incr index} {
+            set driven [[[sta::sta_to_db_pin $pin] getNet] getName]
+            # the router appends a number to the names given
+            set buffer [get_full_name [insert_buffer -load_pins $pin -buffer_cell $master \
+                -buffer_name hold_pad_[llength $added] -net_name hold_pad_[llength $added]_net]]
+            set inst [$block findInst $buffer]
+            if {$inst eq "NULL"} {
+                error "hold pad: no instance $buffer after the insertion"
+            }
+            if {[get_property $pin slack_max] < $setup_margin} {
+                remove_buffers $buffer
+                break
+            }
+            lappend added $inst
+            lappend nets $driven [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+    puts [format "hold pad: %d buffers on %d short hold ends" [llength $added] [llength [lsort -unique $ends]]]
+    return [list $added [lsort -unique $nets]]
+}
