@@ -1,18 +1,20 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it step by
-step: area and pin counts against the floorplan, timing budgets across boundaries and
-corners, the clock and power plans, and the design's hazards. Budgets were computed
-again from the requirements. Only faults that could be shown with a failing case were
-kept, and the plan now carries all the fixes. A second review of the detailed cache,
-root-write, read-error and scan rules added rows S1 to S4. Rows P1 to P3 came from
-the two Murphi models written with the specification.
+The plan was reviewed before design work began, and its budgets were recomputed
+from the requirements. A fault was recorded only when a failing case could be given
+for it. Rows R1 to R12 are the faults found in the first review, S1 to S4 came from
+a later review of the detailed cache, root-write, read-error and scan rules, and P1
+to P3 from the two Murphi models written with the specification. The plan carries
+every fix.
 
 Bench runs are named by their ``+test`` argument to the top-level testbench. Every
 bench run and both models in the last column pass, as recorded in
-:doc:`verification`. The clock skew and insertion script and the flat timing script
-miss their targets on the first routed top (R9, S4).
+:doc:`verification`. On the routed top of t7 the project's clock script and flat
+timing miss their targets (R9, S4). The block's clock has 127.5 ps of skew and
+772.4 ps of insertion at the slow corner, against 50 ps and 500 ps. Flat timing
+misses setup in ``func`` by 14.1 ps and hold in ``shift`` and ``capture`` by up to
+18.7 ps.
 
 .. list-table::
    :header-rows: 1

@@ -4,11 +4,10 @@ Verification
 The block is verified at the top level. A self-checking testbench drives
 ``btree_top`` through its ports and checks each completion against a reference
 model, and the partitions are tested where they stand, inside the top. Two Murphi
-models check the protocol and the cache pipeline, and the project's own scripts check
-what the sign-off command does not measure. The results below are those of the first
-runs. The layout figures come from the first routed databases of this build (the
-partition's final database of 05:53 and the top's routed database of 06:10), and
-later runs are recorded under ``runs/``.
+models check the protocol and the cache pipeline. The sign-off command runs the
+testbench on the RTL and on the netlists, and the project's own scripts check what
+the command does not measure. The runs that decided something are recorded under
+``runs/``.
 
 Reference model
 ---------------
@@ -29,9 +28,8 @@ errors and torn nodes that the testbench injects.
 Testbench
 ---------
 
-The testbench is written from :doc:`interface` and :doc:`specification` by someone
-other than the RTL's author. It sees the design only through the top-level ports and
-contains:
+The testbench is written from :doc:`interface` and :doc:`specification` and sees
+the design only through the top-level ports. It contains:
 
 * a transport model that obeys credits, returns the four beats of each read in order
   with a chosen latency, interleaves reads at random, turns a credit into a launch
@@ -53,9 +51,8 @@ reset, that no port accepts a transfer while the logic behind it is in reset, an
 that the counters agree with the port traffic once the block is idle.
 
 A run passes when its last line is ``BENCH PASS``, and a watchdog ends a run that
-hangs. The testbench prints two figures, which the sign-off configuration reads as
-goals. Each figure is printed by one run only, so that it is not taken from a run
-with other traffic. The results are those of the committed RTL.
+hangs. Two runs print a figure each, which the sign-off configuration reads as a
+goal. The results below are those of the bench of commit 79476d6 in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +73,7 @@ with other traffic. The results are those of the committed RTL.
        that opens after 60 completions and closes while more than 128 lookups are
        still pending
      - 400
-     - 400, over a window of 6,907 cycles with one beat a cycle
+     - 400, over a window of 6,927 cycles with one beat a cycle
 
 Runs
 ~~~~
@@ -85,8 +82,8 @@ Each run is selected with ``+test=NAME`` and takes a seed. ``make bench`` makes 
 twelve runs below in Verilator (``random`` twice, with seeds 1 and 2, the second with
 a ``fab_clk`` period of 4.1 ns), each from a random initial register state. The same
 runs are made in the simulator, which starts ``core_reset`` and ``both_reset`` from a
-random state. All twelve pass in both, and the twelve Verilator runs take 14.6 s
-together.
+random state. All twelve pass in both, and the Verilator runs of commit 79476d6 took
+34.3 s of wall time together.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +169,9 @@ Protocol and pipeline models
 ----------------------------
 
 ``make model`` runs two Murphi models outside CI, one after the other, each on two
-threads and each cut off after five minutes. Each is kept at the smallest size at
-which requests collide, and a model that runs past five minutes is cut down. Each
-model file opens with what it leaves out, and the table repeats it. Each
-counterexample becomes a bench case.
+threads with a limit of five minutes. Both are at the smallest size at which two
+requests collide, and the table gives what each leaves out. Rows P1 to P3 of
+:doc:`design_review` came from them.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +236,9 @@ and the router.
      - 551,723
      - 158 s
 
-Both models report no error. ``make model`` took 4 min 44 s on this machine, builds
-included. Each model was also run with a deliberate fault, and each fault failed the
-property that it was meant to break:
+Both models report no error. ``make model`` took 4 min 44 s, builds included. The
+models were also run with deliberate faults, and each of these failed the property
+that it was meant to break:
 
 * a slot freed before beat 3,
 * a re-read issued before beat 3,
@@ -258,9 +254,9 @@ property that it was meant to break:
 Project scripts
 ---------------
 
-``signoff/own.mk`` holds the project's own checks. Each reads the final partition
-database and the routed top as they stand, and fails when one of them is missing or
-older than a stage before it. ``make own-checks`` runs them all.
+``signoff/own.mk`` holds the project's own checks, and ``make own-checks`` runs them
+all. Each reads the partition's final database and the routed top as they stand, and
+fails when one of them is missing or older than a stage before it.
 
 .. list-table::
    :header-rows: 1
@@ -290,17 +286,13 @@ older than a stage before it. ``make own-checks`` runs them all.
        requires the failure that names the planted fault
 
 Two more checks run with the flow of each level. The cell audit finds removed cells
-and measures the SLVT share on the synthesized netlist and the placed design. The
-floorplan check reads the placed design and the flow's settings for utilization,
+and measures the SLVT share on the synthesized netlist and at every layout stage.
+The floorplan check reads the placed design and the flow's settings for utilization,
 macro keep-outs, pin sides, macro orientation, scan chain counts and routing layers.
 Both run in CI on the partition (``ci-engine-place``), and ``test-checks`` runs them
 on bad inputs.
 
-A script fails when it cannot run or cannot read what it needs. Each script must be
-shown to fail once on a bad input before its result is relied on.
-
-The first figures, from the partition's final database of 05:53 and the top's routed
-database of 06:10:
+``make own-checks`` on the partition of e7 and the routed top of t7 gave:
 
 .. list-table::
    :header-rows: 1
@@ -309,29 +301,35 @@ database of 06:10:
    * - Check
      - Figure
      - Result
+   * - Removed cells and SLVT share
+     - No removed cell at any stage of either level. SLVT at most 3.4% in the
+       partition and 7.6% at the top.
+     - Pass
    * - Partition scan shift
      - 4 chains of 2,132, 2,132, 2,132 and 2,129 flops
      - Pass
    * - Top scan shift
-     - 34 chains at the pins, 2 of them the top's own
+     - 34 chains at the pins, the top's own 2 of 2,967 and 2,968 flops
      - Pass
    * - Four-state reset
-     - Control outputs known after reset, partition and top
+     - Every control output known in the 101 cycles after reset, partition and top
      - Pass at both levels
    * - Partition clock, slow corner
-     - Skew 37.8 ps, insertion 395.5 ps, utilization 51.6%
+     - Skew 43.4 ps and insertion 338.2 ps across 8,525 flops, utilization 51.7%
      - Pass
    * - Block clock, slow corner
-     - Skew 154.4 ps against 50 ps, insertion 863.8 ps against 500 ps
+     - Skew 127.5 ps against 50 ps, insertion 772.4 ps against 500 ps
      - Miss
    * - Flat timing, ``func``
-     - Setup WNS -149.7 ps at the slow corner. Hold WNS -22.0 ps at the slow corner
-       and -29.1 ps at the fast corner.
+     - Setup WNS -14.1 ps at the slow corner. Hold met at every corner.
      - Miss
    * - Flat timing, ``shift`` and ``capture``
-     - Setup met. Hold WNS -526.6 ps at the slow corner and -367.5 ps at the fast
-       corner.
+     - Setup met. Hold WNS -8.0 ps at the slow corner, -15.9 ps at the typical corner
+       and -18.7 ps at the fast corner.
      - Miss
+
+The block clock was missed in three attempts (best skew 100.1 ps and insertion
+736.2 ps, in t2). The three misses stand in ``signoff/pending`` with their causes.
 
 Sign-off
 --------
@@ -339,39 +337,40 @@ Sign-off
 The sign-off command is configured in ``signoff/`` for ``btree_engine`` and for
 ``btree_top``, with the locked limits included. It checks the testbench on the RTL and
 the netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
-all modes at both corners with extracted parasitics, port budgets, electrical rules,
-placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
-``btree_engine`` is signed off first, and ``btree_top`` then uses its views.
+all modes at the slow, typical and fast corners with extracted parasitics, port
+budgets, electrical rules, placement, routing, antennas, the power grid, static IR
+drop, DRC and LVS. ``btree_engine`` is signed off first, and ``btree_top`` then uses
+its views.
 
-CI runs the lock, design and bench checks on every landing, with mutants once the
-testbench passes and coverage from RTL freeze on. It also runs the flow through global
-placement of the partition, proves the last netlist of that flow equal to the RTL,
-runs the early sign-off check on each level, and runs the floorplan script.
-``make signoff`` rebuilds all levels from a clean checkout to GDS and runs the
-sign-off command and the scripts above.
+``make ci`` runs the lock, design, bench, coverage and mutant checks of both levels,
+the partition's flow through global placement with the cell audit, the floorplan
+check and the equivalence proof of the placed netlist, and the early sign-off check
+on the placed partition and on the top's synthesized netlist. ``make signoff``
+rebuilds both levels from the committed files to GDS, writes the hand-off views, runs
+the sign-off command on each level and then the project's own checks.
 
-The sign-off command's function checks gave these first results:
+The function checks of the whole sign-off runs (e7 and t7) gave:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 35 40
 
    * - Check
-     - ``btree_engine``
-     - ``btree_top``
+     - ``btree_engine`` (e7)
+     - ``btree_top`` (t7)
    * - Testbench
      - Pass
      - Pass
    * - Coverage
-     - Pass
-     - Pass
+     - Lines 100%, branches 99.5%
+     - Lines 100%, branches 99.7%
    * - Mutants
-     - Pass, 2 of 2 items
-     - Miss, 24 of 30 mutants caught (80%) against 85%
+     - 30 of 30 caught, 20 of 20 in control logic
+     - 30 of 30 caught, 20 of 20 in control logic
 
-The top's mutant miss stands until the tests that are being written catch more of
-them.
+At the top the first draw caught 24 of 30 mutants (80% against 85%). The bench then
+gained the tests listed in ``runs/function.rst``, each seen to fail on its mutant,
+and the next draw passed.
 
-The design is signed off when one such run gives SIGNOFF PASS at both levels, with
-zero removed cells and a measured ``loop_cycles`` of 9 or less, and the scripts pass.
-Until then each miss is listed in ``signoff/pending`` with its figure.
+The partition's whole sign-off passed (e7). The top's whole sign-off of t7 did not,
+and its open items stand in ``signoff/pending`` with their figures.
