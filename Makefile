@@ -240,6 +240,7 @@ test-checks: $(CELL_DIR)/dont_use.txt
 # the project's own checks of what sign-off does not measure
 include signoff/own.mk
 include hold.mk
+include power.mk
 
 # the hand-off views of both levels and their read-back
 include flow/views.mk
