@@ -70,3 +70,16 @@ sites west and the tag pair 6 sites east. The partition still met timing at the 
 +8.4 ps), but its own clock check failed: skew 68.1 ps across the flops against 50 (e7: 43.4 ps), insertion
 362.5 ps. With the top's and the partition's whole sign-offs still to run on it, e8 was not committed, and the
 DRC item stays open in ``signoff/pending`` with this fix named.
+
+e9: the vias at the memories' pin edge removed (commit cac2a70)
+---------------------------------------------------------------
+
+In place of moving the memories, the grid stage removes each VIA45 that lies on a memory's M4 supply bars within
+0.25 um of its pin edge, once the grid is built. Only the tag memories have a strap that close; 28 vias go, and
+their bars keep the vias of the straps further in. Placement is untouched, so the tree and timing are those of e7:
+the final report reads setup +63.9 ps and hold +10.9 ps at the ECO stage as before, the six timing views are the
+same, and so is the tree. The partition's whole sign-off of e9 (``build/signoff/engine_e9``, not recorded) gave
+SIGNOFF PASS, 29 checks, with setup +75.5 ps and hold +10.7 ps; its worst supply drop rose from 0.53% to 0.80%
+(limit 1%), at ``u_node_cache.u_tag_ram1``, one of the two memories that lost vias (VSS 0.53%). Whether the top's
+deck finds the markers gone is read from the release run, since the partition's own deck draws only 51 of its 252
+windows.

@@ -164,3 +164,27 @@ No layout was changed, so every saving above is an estimate from the slack and t
 whole buffers. The partitions' pins count at the middle of their views' internal latency, not at the register behind
 each pin. The top's test modes were timed by the functional views, as the timing round timed them. The surplus
 padding at the top is measured but its cause is not settled.
+The release layout
+------------------
+
+``make hold-causes`` on the release run's databases (commit f274fff, ``build/hold_causes_release``) counts 11,476
+hold buffers at the top (t7: 10,973), of which 5,984 are needed by these sessions, and 5,498 in the partition at its
+tree stage (7,160 in its final database, unchanged since e7).
+
+=================================  =======  ==========  ======  ========================  =====================
+top, release                       buffers  difference  needed  saved by the difference   saved by test modes
+=================================  =======  ==========  ======  ========================  =====================
+input port to register             3,976    -29 ps      3,287   270                       1,446
+register to output port            671      +9 ps       74      57                        6
+partition to top register          581      +26 ps      4       4                         0
+register to register, one group    355      0 ps        24      20                        0
+across groups, capture later       4,426    +26 ps      2,046   1,061                     173
+across groups, capture not later   1,448    -12 ps      549     0                         0
+all                                11,476   +8 ps       5,984   1,412                     1,625
+=================================  =======  ==========  ======  ========================  =====================
+
+The placed scan_clk route did not lower the count: it shortened the run to the muxes at SS, but the spread between
+its early and late arrival at FF, which is what each test-mode hold window loses, stayed about 31 ps (Design
+review, C1), and the test modes still set 99 to 100% of the requirement. The largest avoidable group is now the
+feeds' registers into the clock gates' registers (2,586 buffers, +41 ps median): the gates still come about one
+delay stage (34 ps) after the feeds, the granularity of the balance.

@@ -26,10 +26,20 @@ t5     --         aim raised to the latest gate            ECO       -13.5      
 t6     --         aim at the partitions' latency           ECO       +2.5       0         -26.4     0     sign-off -28.5 / -13.8
 t7     d15702c    column nets widened from 200 ps          ECO       +3.2       0         -26.3     0     202,355 um2, 72%
 t7     d15702c    (whole sign-off)                         sign-off  -28.8      -10,940   -13.8     10    see top_closure.rst
+e9     cac2a70    vias off the memories' pin edges         sign-off  +75.5      0         +10.7     pass  views as e7
+t8     --         sign-off's references, scan_clk route    sign-off  -19.5      --        -3.5      --    slack run only
+t9     --         stronger gate stages                     ECO       +0.1       0         +1.5      --    not signed off
+t10    --         extraction before the constraints        sign-off  +7.4       0         -8.9      --    IR 1.29 / 1.42%
+t11    b385dce    typical scenes, hold trim and pad        sign-off  -20.1      --        pass      --    2 ends
+t12    f274fff    padding keeps the setup margin           ECO       +2.1       0         +1.7      --    release flow
+rel    f274fff    release 1.0, partition (whole sign-off)  sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
+rel    f274fff    release 1.0, top (whole sign-off)        sign-off  +7.6       0         -4.8      pass  SIGNOFF OPEN, slack
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit. Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all with free tracks.
-Records: ``engine_closure.rst`` (e1 to e7), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t7),
-``function.rst`` (bench, coverage and mutants). ``signoff.csv`` holds the figures of the last whole runs with
-``--record`` (e7, t7); ``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of those runs.
+commit. Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all with free
+tracks. Records: ``engine_closure.rst`` (e1 to e9), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to
+t12), ``function.rst`` (bench, coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release),
+``views.rst`` (the hand-off views and their read-back), ``power.rst`` (power and the IR sum, t7 and release).
+``signoff.csv`` holds the figures of the release run's whole sign-offs with ``--record``;
+``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of those runs.

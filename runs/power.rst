@@ -116,3 +116,29 @@ Not measured
 - The static drop at these power figures: it was read from sign-off, not computed again. With the SRAM estimates
   added, the window's power is 1.0% above sign-off's for the partition and 1.3% above it for the block.
 - The decap, fill and tap cells, which have no Liberty view and count as nothing.
+
+Release 1.0 (commit f274fff)
+----------------------------
+
+``make power`` on the release run's databases (``POWER_DIR=build/power_release``), with the same window of run
+``test=workload`` (6,927 cycles, both simulations ended in BENCH PASS). The partition's drop is that of e9's
+whole sign-off, whose layout the release build repeats; the top's is the release run's.
+
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============
+level         corner  internal mW  switching mW  leakage mW  total mW  SRAMs  clock tree  registers  hold buffers
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============
+btree_engine  TT      19.31        1.94          0.914       22.17     76.3%  8.8%        9.6%       0.5%
+btree_engine  SS      18.62        1.52          1.024       21.16     79.9%  7.2%        8.1%       0.5%
+btree_top     TT      161.93       26.84         7.384       196.16    69.0%  9.3%        10.8%      1.1%
+btree_top     SS      154.86       21.22         8.737       184.82    73.2%  7.8%        9.1%       1.0%
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============
+
+====  ===============  ===============  =====  ======
+rail  btree_engine     btree_top        sum    budget
+====  ===============  ===============  =====  ======
+VDD   0.80% (5.58 mV)  1.29% (9.02 mV)  2.08%  3%
+VSS   0.53% (3.74 mV)  1.42% (9.92 mV)  1.95%  3%
+====  ===============  ===============  =====  ======
+
+The denser M8 and M9 mesh took the top's VSS drop from 2.10% to 1.42%; the partition's VDD drop rose from 0.52%
+to 0.80% with the vias taken off its tag memories' pin edges (e9).

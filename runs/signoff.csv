@@ -15,16 +15,16 @@ btree_engine,timed_endpoints,36254
 btree_engine,wire_length_um,359043
 btree_top,bench_cycles_per_step_x100,400
 btree_top,bench_loop_cycles,7
-btree_top,cell_area_um2,6899.45
+btree_top,cell_area_um2,7004.6
 btree_top,core_area_um2,282638
 btree_top,die_area_um2,285070
 btree_top,excepted_endpoints,382
 btree_top,exceptions,12
-btree_top,hold_slack_ns,-0.013843
+btree_top,hold_slack_ns,-0.004806
 btree_top,max_delays_ns,1.176
 btree_top,period_ns,1.176
-btree_top,power_mw,356.768
-btree_top,setup_slack_ns,-0.028799
+btree_top,power_mw,356.331
+btree_top,setup_slack_ns,0.007582
 btree_top,synth_cells,15630
 btree_top,timed_endpoints,53895
-btree_top,wire_length_um,1.77422e+06
+btree_top,wire_length_um,1.72003e+06

@@ -117,3 +117,84 @@ The own checks on t7 (``make own-checks``): removed cells 0 and SLVT at most 7.6
 scan shift through all 34 chains; no control output unknown after reset; block skew 127.5 ps and insertion
 772.4 ps at SS (missed); flat timing missed setup at func SS by 14.1 ps and hold in shift and capture by 8.0 ps
 (SS), 18.7 ps (FF) and 15.9 ps (TT), where the top alone timed by the partition views reads 13.8 ps at FF.
+
+t8 to t12: the port paths as sign-off times them
+------------------------------------------------
+
+t7's worst input (``rdma_rsp_tag[7]`` into ``u_response_router.beat_tag[7]``) carried six hold buffers, 235 ps at
+SS, against a window that the derates had already cut by 106 ps: the reference register's clock counts late and the
+capturing register's early, with no credit for the tree they share. The padding was set for hold in the test modes
+at FF, and three causes made it larger than sign-off needs.
+
+- The flow picked the port budgets' reference register with both corners in one mode and before any wires were
+  extracted; sign-off picks it at each corner alone on extracted wires. On t8 the flow's reference at SS lay 25 ps
+  before sign-off's (``arbiter_rst_n`` at 647.7 ps against ``u_register_file.counter[166]`` at 673.1 ps late).
+- In the test modes scan_clk reached the clock muxes through seven repair buffers, 0.29 ns at FF, and a tenth of
+  that came off every hold window. ``runs/hold_buffers.rst`` puts 1,823 of t7's 10,973 hold buffers on this cause.
+- The round padded hold while the wires that it had cut were unrouted and read as bare pins: on t8 an input that
+  missed setup by 19.5 ps still had 37.4 ps of hold slack at FF in shift.
+
+The late clock gates of t7 had one BUFx4 stage driving a run of up to 300 um (210 ps at SS at the gates of
+``u_lookup_dispatch.column[2]`` and root entries 3 to 5).
+
+==========  =====================================================================================================
+Run         What changed
+==========  =====================================================================================================
+t8          one mode for each mode and corner in the last round; scan_clk through placed BUFx24 stages; M8 and M9
+            straps at 12.5 um; delay stages with more than 60 ps of output slew take BUFx16f (it never fired)
+t9          (not signed off) a stage moved to the corner of its run, or left as a late gate's only stage, takes
+            BUFx16f; the gates then came within half a stage of the aim, but for ``u_completion_merge.column[2]``
+t10         the round extracts the wires before it reads the constraints; a setup margin of 15 ps; a hold buffer
+            that drives a port stays (t8 had left seven outputs without a port buffer)
+t11         typical scenes in the round; hold buffers on paths short of the setup margin are taken out where hold
+            can spare them (351), and hold ends left short are padded; the copy of the sequential libraries
+            without the clock gates' condition was dropped (it changed no timing; Design review, C9)
+t12         padding keeps the setup margin; a late gate's stage at the end of a long run keeps its cell
+==========  =====================================================================================================
+
+Sign-off of each layout (``signoff run signoff/btree_top.toml --only slack,electrical,clocks``), against the
+flow's last figures:
+
+=====  ==========  ==========  ==============================================  =========================================
+Run    flow setup  flow hold   sign-off slack                                  sign-off electrical
+=====  ==========  ==========  ==============================================  =========================================
+t7     +3.2 ps     -26.3 ps    setup -28.8 ps (616 ends), hold -13.8 ps (31)   pass
+t8     -1.7 ps     +1.7 ps     setup -19.5 ps (425 ends), hold -3.5 ps (1)     7 outputs without a port buffer
+t10    +17.9 ps    -1.3 ps     setup +7.4 ps; hold -8.9 ps FF, -1.2 ps TT (3)  1 column pin 10 ps over its slew limit
+t11    -26.8 ps    +10.7 ps    setup -20.1 ps (2 ends); hold passes             1 gate stage input 0.8 ps over
+=====  ==========  ==========  ==============================================  =========================================
+
+The flow now reads the port paths within about 10 ps of sign-off (t10: +17.9 against +7.4 ps), where t7 read them
+32 ps better. What is left is one group of two or three ends, ``rdma_req_ready`` into
+``u_read_arbiter.read_pointer``: 26 ps of setup at SS against about 9 ps of hold padding needed at FF in the test
+modes, where the register's clock comes about 80 ps after its reference register's. A BUFx2, the smallest buffer,
+costs more setup than is left (t11), and without it hold misses (t10). The item stays in ``signoff/pending``. The
+flow's worst setup of t11 (-26.8 ps) was not read out; sign-off found only the two ends above. Supply drop on the
+new mesh (``--only ir`` on t10): VDD 1.29%, VSS 1.42% at ``u_engine4`` (t7: 1.94% and 2.10%).
+
+t12 is the flow of commit f274fff, built once in a folder of its own (flow setup +2.1 ps, hold +1.7 ps) and again by
+the release run from a clean checkout, whose whole sign-off is recorded below.
+
+Release 1.0 (commit f274fff)
+----------------------------
+
+``make signoff`` on a clean checkout built the top as t12 did (flow setup +2.1 ps, hold +1.7 ps; 351 hold buffers
+trimmed, none padded), and its whole sign-off with ``--record`` (``runs/signoff_btree_top.txt``) gave SIGNOFF
+OPEN: 27 checks pass, slack stays open.
+
+============  ===================================================================================================
+check         result
+============  ===================================================================================================
+slack         setup passes at every mode and corner (+7.6 ps at func SS); hold misses by 4.8 ps at FF in shift
+              and capture on one end, ``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]``
+electrical    pass (19 items); no column pin over its slew limit in this layout
+ir            VDD 1.29% at ``clock_pin_1``, VSS 1.42% at ``u_engine4``, against 2%
+drc           pass on the deck's 585 windows; the M4.S.2 markers of t7 at the memories' pin edge are gone with the
+              partition's grid of commit cac2a70
+lvs, levels   pass, on the GDS with the partitions of the same run merged
+============  ===================================================================================================
+
+Own checks on the same build: block skew 82.3 ps and insertion 698.3 ps at SS (t7 127.5 and 772.4 ps); flat
+timing passes every register and boundary path, and misses input port paths (setup -28.3 ps at func SS, hold
+-10.4 ps at FF and -3.2 ps at TT in the test modes), whose budgets flat count from a reference register chosen
+among the partitions' registers too.
