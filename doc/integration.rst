@@ -11,15 +11,15 @@ because the top's views and layout refer to it. Signals and clocks use M1 to M7 
 the top and M1 to M6 in the partition. M8 and M9 carry supply only.
 
 The sizes are derived in :doc:`specification`, and the ports, registers and resets
-are defined in :doc:`interface`. Figures marked t11 come from the sign-off of run
-t11 (commit b385dce) and will be replaced by those of the release run.
+are defined in :doc:`interface`. The release run (commit f274fff) is the final run,
+and figures marked with it come from its sign-off.
 
 Pins
 ----
 
 Pins sit on a pitch of 0.192 um, on M5 on the north and south edges and on M4 on the
-east and west edges. Positions are pin centres in the routed layout of t11, which has
-the same pins as t10.
+east and west edges. Positions are pin centres in the routed layout of the release
+run, which has the same pins as t10.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,13 @@ runs west along the south strip to the middle channel, where one leg turns north
 the core clock mux and the other continues west to the fab clock mux. The first three
 stages are shared and each leg has two of its own. In the test modes both mux outputs
 are reached 254 to 256 ps after the ``scan_clk`` pin at FF and 384 to 389 ps at SS
-(t11, earliest arrivals). The ``fab_clk`` tree carries delay stages that bring its
-registers near the time of the core registers. ``fab_clk`` is asynchronous to
-``core_clk`` and needs no phase relation to it.
+(release run, earliest arrivals). The ``fab_clk`` tree carries delay stages that
+bring its registers near the time of the core registers. ``fab_clk`` is asynchronous
+to ``core_clk`` and needs no phase relation to it.
 
 The partition's timing views state the latency from its ``clk`` pin to its earliest
-and latest register as clock tree path arcs. At an input slew of 80 ps, near the 70
-to 87 ps that t11's reports show at the clock pins of ``u_engine0`` and
+and latest register as clock tree path arcs. At an input slew of 80 ps, near the 72
+to 93 ps that the release run's reports show at the clock pins of ``u_engine0`` and
 ``u_engine1``, the functional views give:
 
 .. list-table::
@@ -124,9 +124,9 @@ Measured on the partition's own routed database (e7), its tree reaches its 8,525
 flops at SS with 338.2 ps of insertion and 43.4 ps of skew.
 
 At the top the clocks check of sign-off reads the arrival at each of the top's own
-registers, with the partitions timed by their views. The figures below are from t11.
-The port skew is the spread of the registers on port paths around the mean, and its
-limit is 5% of the period (58.8 ps for ``core_clk``).
+registers, with the partitions timed by their views. The figures below are from the
+release run. The port skew is the spread of the registers on port paths around the
+mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -139,28 +139,28 @@ limit is 5% of the period (58.8 ps for ``core_clk``).
      - Port skew (ps)
    * - ``core_clk``, ``func``
      - SS
-     - 625.3
-     - 596.8 to 676.2
-     - 24.1
+     - 625.9
+     - 596.7 to 678.7
+     - 25.5
    * -
      - TT
-     - 472.4
-     - 433.2 to 533.4
-     - 34.5
+     - 472.7
+     - 432.9 to 532.0
+     - 35.1
    * -
      - FF
-     - 381.0
-     - 334.5 to 443.3
-     - 42.5
+     - 381.2
+     - 334.4 to 438.5
+     - 42.1
    * - ``fab_clk``, ``func``
      - SS
      - 606.0
-     - 603.5 to 609.9
+     - 603.5 to 610.0
      - 3.9
    * -
      - TT
      - 432.2
-     - 428.9 to 438.4
+     - 428.9 to 438.5
      - 6.2
    * -
      - FF
@@ -169,24 +169,24 @@ limit is 5% of the period (58.8 ps for ``core_clk``).
      - 7.1
    * - ``scan_clk``, ``shift`` and ``capture``
      - SS
-     - 973.4
-     - 945.1 to 1,024.5
-     - 24.3
+     - 973.7
+     - 944.8 to 1,026.7
+     - 25.7
    * -
      - TT
-     - 754.7
-     - 716.0 to 816.2
-     - 38.5
+     - 754.8
+     - 715.6 to 814.7
+     - 38.7
    * -
      - FF
      - 619.0
-     - 571.0 to 681.9
+     - 571.0 to 677.0
      - 48.0
 
-The largest slew at a register clock pin is 26.6 ps at TT (t11). Across the whole
-block, partition flops included, the project's clock script measured 772.4 ps of
-insertion and 127.5 ps of skew at SS on t7, against targets of 500 ps and 50 ps. The
-chip's clock tree must therefore be balanced against the latency that the block's
+The largest slew at a register clock pin is 26.6 ps at TT (release run). Across the
+whole block, partition flops included, the project's clock script measured 772.4 ps
+of insertion and 127.5 ps of skew at SS on t7, against targets of 500 ps and 50 ps.
+The chip's clock tree must therefore be balanced against the latency that the block's
 timing views state for each clock pin, not against the target.
 
 Resets
@@ -212,10 +212,10 @@ Port timing
 The constraints give every interface an outside budget. The input and output delays
 count from the register whose clock arrives nearest the mean arrival at the block's
 registers, at each corner, so a budget is measured from the clock as the block's
-registers see it (625.3 ps after the ``core_clk`` pin at SS in t11), not from the
-pin. The constraints pick that register with ``at_mean_arrival``, which they source
-from ``/opt/signoff/sdc.tcl``. The chip team needs that file to read the block's
-constraints.
+registers see it (625.9 ps after the ``core_clk`` pin at SS in the release run), not
+from the pin. The constraints pick that register with ``at_mean_arrival``, which they
+source from ``/opt/signoff/sdc.tcl``. The chip team needs that file to read the
+block's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -252,13 +252,13 @@ constraints.
      - 5,000 and 0
      - 5,000 and 0
 
-Inputs are driven by a BUFx4 and outputs see 5 fF. The reference registers of t11
-at SS are ``u_response_router.column[1].data[57]`` for ``core_clk`` (625.3 ps) and
-``u_ahb_slave.ahb_hrdata[3]`` for ``fab_clk`` (606.0 ps).
+Inputs are driven by a BUFx4 and outputs see 5 fF. The reference registers of the
+release run at SS are ``u_response_router.column[1].data[479]`` for ``core_clk``
+(625.9 ps) and ``u_ahb_slave.ahb_hrdata[3]`` for ``fab_clk`` (606.1 ps).
 
-The margins that t11 leaves are below. Each is the worst slack among the endpoints
-whose worst path starts or ends at the interface's pins, with setup read at SS in
-``func`` and hold at FF.
+The margins that the release run leaves are below. Each is the worst slack among the
+endpoints whose worst path starts or ends at the interface's pins, with setup read at
+SS in ``func`` and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -269,22 +269,23 @@ whose worst path starts or ends at the interface's pins, with setup read at SS i
      - Hold in ``func``, inputs and outputs (ps)
      - Hold in ``shift`` and ``capture``, inputs and outputs (ps)
    * - ``rdma_``
-     - -20.1 and +67.8
-     - +38.0 and +79.1
-     - +7.3 and +79.5
+     - +7.6 and +68.8
+     - +25.5 and +79.1
+     - -4.8 and +79.1
    * - ``qm_``
-     - +37.5 and +145.9
-     - +63.3 and +109.5
-     - +32.3 and +109.9
+     - +38.8 and +141.9
+     - +60.8 and +106.7
+     - +30.2 and +106.7
    * - ``ahb_``
-     - +378.1 and +723.6
+     - +377.5 and +719.0
      - +43.2 and +182.0
-     - +51.0 and +143.7
+     - +50.9 and +143.7
 
-Only two input ends miss, both from ``rdma_req_ready`` (into
-``u_read_arbiter.read_pointer`` at -20.1 ps and ``entry_valid[0]`` at -5.9 ps). The
-next worst transport inputs are the response data pins, with +6.3 ps, so the
-transport's budget of 765 ps has no room to spare.
+Only one input end misses, by 4.8 ps of hold at FF in ``shift`` and ``capture``
+(``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]``). Setup is met at every
+end. The worst is ``rdma_req_ready`` into ``u_read_arbiter.read_pointer`` with a
+margin of 7.6 ps, and the next worst transport inputs are the response data pins, with
+8.0 ps, so the transport's budget of 765 ps has no room to spare.
 
 Transport
 ---------
@@ -416,7 +417,7 @@ The static IR limit of 3% is shared between the levels, 2% (14 mV) for the top a
    * - ``btree_top``
      - 1.29%
      - 1.42%
-     - t10, worst VSS drop at ``u_engine4``
+     - Release run (commit f274fff), worst VSS drop at ``u_engine4``
    * - ``btree_engine``
      - 0.52%
      - 0.53%
@@ -424,16 +425,17 @@ The static IR limit of 3% is shared between the levels, 2% (14 mV) for the top a
    * - ``btree_engine``
      - 0.80%
      - 0.53%
-     - e9 (commit cac2a70), at a tag memory
+     - e9 (commit cac2a70), at a tag memory, repeated by the release run
    * - Sum with e9
      - 2.09%
      - 1.95%
      - against 3%
 
-The IR figures of both levels will be replaced by those of the release run. They
-rest on sign-off's power at TT (356.8 mW for the block and 42.35 mW a partition in
-t7 and e7), which adds the specification's SRAM estimates of 20.6 mW a partition to
-the power that the libraries give.
+The top's IR figures are those of the release run, and the partition's are those of
+e9, whose layout the release run repeats. They rest on sign-off's power at TT
+(356.3 mW for the block in the release run and 42.35 mW a partition in e9), which
+adds the specification's SRAM estimates of 20.6 mW a partition to the power that the
+libraries give.
 
 The power of each level over the sustained workload's measurement window (6,927
 cycles of ``+test=workload``) is recorded in ``runs/power.rst``, on the partition of
@@ -627,7 +629,9 @@ The block is not signed off. These items stand in ``signoff/pending``:
      - Two or three ends from ``rdma_req_ready`` into ``u_read_arbiter.read_pointer``
        have 26 ps of setup at SS against about 9 ps of hold padding needed at FF in
        ``shift`` and ``capture``. The smallest buffer takes more than the setup left,
-       so either hold misses by up to 8.9 ps (t10) or setup by up to 20.1 ps (t11).
+       so hold missed by up to 8.9 ps in t10. The release run meets setup there by
+       7.6 ps, and hold misses by 4.8 ps at FF in ``shift`` and ``capture`` on one
+       end from ``rdma_rsp_data[0]``.
    * - Block clock (``own_clock_top``)
      - Skew 127.5 ps and insertion 772.4 ps at SS (t7) against 50 ps and 500 ps,
        missed in three attempts (best 100.1 ps and 736.2 ps in t2)
@@ -655,7 +659,8 @@ These limits of the delivered views and layout are known:
   timing arc in any view.
 * The SDC files of the views source ``/opt/signoff/sdc.tcl``.
 
-Two items wait for the release run. The top's DRC check has not yet run on the
-partition grid of e9, which removes the vias that gave 10 M4 spacing markers at a
-memory's pin edge in t7. In t11 the input of one clock gate's delay stage read a
-slew of 320.8 ps against 320 ps at SS.
+In the release run the top's DRC check ran 258 rules on the partition grid of e9,
+which removes the vias that gave 10 M4 spacing markers at a memory's pin edge in t7.
+It covered 585 of the die's 2,925 windows and found no marker outside the 13 rules
+that stock blocks also break. No pin exceeds its slew limit, and the worst is
+``u_engine7/rsp_data[186]`` at 298.9 ps against 310.4 ps at SS.

@@ -189,8 +189,9 @@ slack         setup passes at every mode and corner (+7.6 ps at func SS); hold m
               and capture on one end, ``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]``
 electrical    pass (19 items); no column pin over its slew limit in this layout
 ir            VDD 1.29% at ``clock_pin_1``, VSS 1.42% at ``u_engine4``, against 2%
-drc           pass on the deck's 585 windows; the M4.S.2 markers of t7 at the memories' pin edge are gone with the
-              partition's grid of commit cac2a70
+drc           pass on the deck's sample of 585 of 2,925 windows; the vias that made t7's M4.S.2 markers are gone
+              from the partition's grid (commit cac2a70), but whether this run drew the window that held them was
+              not read
 lvs, levels   pass, on the GDS with the partitions of the same run merged
 ============  ===================================================================================================
 

@@ -82,3 +82,17 @@ Findings
 
 Not checked: the SPEF files are not read back, the netlists only through their port lists, the pin order is not
 held to the integration notes, and no timing figure of the views was compared with sign-off's.
+
+Release 1.0
+-----------
+
+``make signoff`` on a clean checkout of commit f274fff ran ``make views`` on its own build: both folders were
+written in 27 s and ``views-check`` passed, with the router and the timer reading all 15 timing views and both
+abstracts, and KLayout finding the partition's GDS equal to the partition inside the merged top.
+
+::
+
+   read-back: router, btree_top.func.SS.lib: btree_top_func_SS/btree_top, 1113 pins linked; LEF 745.632 x 382.320 um, 1113 signal pins, VDD 59 shapes, VSS 60 shapes, obstructions on 15 layers
+   read-back: timer, btree_engine.shift.FF.lib: btree_engine_shift_FF/btree_engine, 939 pins linked
+   check_gds: btree_engine equals the top cell of build/views/btree_engine/btree_engine.gds
+   check_gds: build/views/btree_top/btree_top.gds: top cell btree_top, 456 cells, 49 layers; 205 placed masters and 41 layers expected
