@@ -69,7 +69,12 @@ set hold_margin 5
 set eco_hold_margin 10
 # the flow picks the port budgets' reference register as sign-off does, yet read the port paths 12 ps better (t8)
 set eco_setup_margin 15
-set hold_pad_cell BUFx2_ASAP7_75t_R
+# the cells that pad hold ends on the routed top, tried in this order (flow/top/top.tcl, pad_hold_ends)
+set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+# the setup that a pad leaves, on the routed and extracted top: of release 1.0's input ends within 100 ps of
+# failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
+# better in the flow (make port-correlation, runs/top_closure.rst)
+set pad_setup_margin 10
 set hold_buffer_percent 40
 
 # routing

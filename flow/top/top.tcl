@@ -1119,8 +1119,11 @@ proc trim_hold_buffers {margin setup_margin} {
 
 # hold ends that the repair left short, padded one buffer at a time where setup can take it: repair_timing leaves
 # a few ends in each round, and sign-off read the flow's last hold slack about 8 ps worse on input paths (t10).
+# Each pad tries the cells in the order given and keeps the first that leaves the end its setup margin: the
+# lower threshold voltages cost less setup at the slow corner for each ps of hold that they buy at the fast one,
+# and on t13 an SLVT BUFx2 mended the one input end where an RVT one left too little setup (runs/top_closure.rst).
 # Returns the new buffers and the nets whose pins changed.
-proc pad_hold_ends {margin setup_margin master} {
+proc pad_hold_ends {margin setup_margin masters} {
     set ends {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [$end pin]
@@ -1134,19 +1137,30 @@ proc pad_hold_ends {margin setup_margin master} {
         }
         for {set index 0} {$index < 3 && [get_property $pin slack_min] < $margin} {incr index} {
             set driven [[[sta::sta_to_db_pin $pin] getNet] getName]
-            # the router appends a number to the names given
-            set buffer [get_full_name [insert_buffer -load_pins $pin -buffer_cell $master \
-                -buffer_name hold_pad_[llength $added] -net_name hold_pad_[llength $added]_net]]
-            set inst [$block findInst $buffer]
-            if {$inst eq "NULL"} {
-                error "hold pad: no instance $buffer after the insertion"
-            }
-            if {[get_property $pin slack_max] < $setup_margin} {
+            set kept ""
+            foreach master $masters {
+                # the router appends a number to the names given
+                set buffer [get_full_name [insert_buffer -load_pins $pin -buffer_cell $master \
+                    -buffer_name hold_pad_[llength $added] -net_name hold_pad_[llength $added]_net]]
+                set inst [$block findInst $buffer]
+                if {$inst eq "NULL"} {
+                    error "hold pad: no instance $buffer after the insertion"
+                }
+                if {[get_property $pin slack_max] >= $setup_margin} {
+                    set kept $inst
+                    break
+                }
                 remove_buffers $buffer
+            }
+            if {$kept eq ""} {
+                puts [format "hold pad: %s left at %.1f ps, no pad keeps its setup margin" [get_full_name $pin] \
+                    [get_property $pin slack_min]]
                 break
             }
-            lappend added $inst
-            lappend nets $driven [[[$inst findITerm Y] getNet] getName]
+            puts [format "hold pad: %s on %s, hold %.1f ps, setup %.1f ps" [[$kept getMaster] getName] \
+                [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+            lappend added $kept
+            lappend nets $driven [[[$kept findITerm Y] getNet] getName]
         }
     }
     puts [format "hold pad: %d buffers on %d short hold ends" [llength $added] [llength [lsort -unique $ends]]]
