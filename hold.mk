@@ -36,3 +36,35 @@ hold-causes-engine:
 		$(hold_engine_corners) --mode func $(ENGINE_SDC_FUNC)
 	@$(HOLD_RUN) --name partition_final --db $(HOLD_ENGINE_BUILD)/final.odb --spef $(HOLD_ENGINE_BUILD)/final.spef \
 		--margin $(HOLD_ENGINE_MARGIN) $(hold_engine_corners) --mode func $(ENGINE_SDC_FUNC)
+
+# the top's input-port ends as the flow's last timing round reads them (its own extraction) and as the same timer
+# reads them from sign-off's parasitics of the same layout: one mode at one corner a session, the same libraries
+CORR_DIR ?= build/port_correlation
+CORR_TOP_BUILD ?= $(HOLD_TOP_BUILD)
+CORR_SIGNOFF ?= build/signoff/btree_top
+CORR_THREADS = 4
+CORR_CHECKS = func.SS.max capture.FF.min shift.FF.min
+CORR_SDC_func = $(TOP_SDC_FUNC)
+CORR_SDC_shift = $(TOP_SDC_SHIFT)
+CORR_SDC_capture = $(TOP_SDC_CAPTURE)
+
+corr_word = $(word $(2),$(subst ., ,$(1)))
+# $(call corr_session,CHECK,SIDE)
+define corr_session
+$(CORR_DIR)/$(2).$(1).tsv: $(CORR_TOP_BUILD)/9_eco.odb scripts/port_correlation.tcl $(CORR_SDC_$(call corr_word,$(1),1))
+	@mkdir -p $(CORR_DIR)
+	@$(if $(filter signoff,$(2)),test -s $(CORR_SIGNOFF)/parasitics/$(call corr_word,$(1),2).spef || \
+		{ echo "port correlation: FAIL no $(CORR_SIGNOFF)/parasitics/$(call corr_word,$(1),2).spef"; exit 1; })
+	@CORR_LIBS="$(LIBS_$(call corr_word,$(1),2)) $(HOLD_ENGINE_VIEWS)/btree_engine.func.$(call corr_word,$(1),2).lib" \
+	CORR_DB=$(CORR_TOP_BUILD)/9_eco.odb CORR_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	CORR_SPEF=$(if $(filter signoff,$(2)),$(CORR_SIGNOFF)/parasitics/$(call corr_word,$(1),2).spef) \
+	CORR_SDC=$(CORR_SDC_$(call corr_word,$(1),1)) CORR_SIDE=$(call corr_word,$(1),3) CORR_OUT=$$@ \
+	$(PNR_RUN) $(PNR_LOG) $$@.log scripts/port_correlation.tcl > /dev/null || { tail -3 $$@.log; exit 1; }
+endef
+$(foreach check,$(CORR_CHECKS),$(foreach side,flow signoff,$(eval $(call corr_session,$(check),$(side)))))
+
+.PHONY: port-correlation
+port-correlation: THREADS = $(CORR_THREADS)
+port-correlation: $(foreach check,$(CORR_CHECKS),$(CORR_DIR)/flow.$(check).tsv $(CORR_DIR)/signoff.$(check).tsv)
+	@python3 scripts/port_correlation.py $(foreach check,$(CORR_CHECKS),--check $(check) \
+		$(CORR_DIR)/flow.$(check).tsv $(CORR_DIR)/signoff.$(check).tsv) | tee $(CORR_DIR)/summary.txt
