@@ -11,8 +11,10 @@ because the top's views and layout refer to it. Signals and clocks use M1 to M7 
 the top and M1 to M6 in the partition. M8 and M9 carry supply only.
 
 The sizes are derived in :doc:`specification`, and the ports, registers and resets
-are defined in :doc:`interface`. The release run (commit f274fff) is the final run,
-and figures marked with it come from its sign-off.
+are defined in :doc:`interface`. Figures marked as the release run's come from the
+sign-off of release 1.0 (commit f274fff). Release 1.1 (commit a3b3a89), the final run,
+adds one hold buffer at the top; its sign-off gave the same figures for every check but
+hold slack and the net counts, and the port margins below are its own.
 
 Pins
 ----
@@ -270,8 +272,8 @@ SS in ``func`` and hold at FF.
      - Hold in ``shift`` and ``capture``, inputs and outputs (ps)
    * - ``rdma_``
      - +7.6 and +68.8
-     - +25.5 and +79.1
-     - -4.8 and +79.1
+     - +32.0 and +79.1
+     - +1.7 and +79.1
    * - ``qm_``
      - +38.8 and +141.9
      - +60.8 and +106.7
@@ -281,11 +283,12 @@ SS in ``func`` and hold at FF.
      - +43.2 and +182.0
      - +50.9 and +143.7
 
-Only one input end misses, by 4.8 ps of hold at FF in ``shift`` and ``capture``
-(``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]``). Setup is met at every
-end. The worst is ``rdma_req_ready`` into ``u_read_arbiter.read_pointer`` with a
-margin of 7.6 ps, and the next worst transport inputs are the response data pins, with
-8.0 ps, so the transport's budget of 765 ps has no room to spare.
+Every end meets setup and hold. The thinnest are the transport's inputs:
+``rdma_req_ready`` into ``u_read_arbiter.read_pointer`` keeps 7.6 ps of setup at SS and
+1.7 ps of hold at FF in ``shift`` and ``capture``, the response data pins 8.0 ps of
+setup, and ``rdma_rsp_data[0]`` 4.2 ps of hold behind its SLVT pad, so the transport's
+budget of 765 ps has no room to spare. (Release 1.0 missed hold on ``rdma_rsp_data[0]``
+by 4.8 ps.)
 
 Transport
 ---------
@@ -617,7 +620,8 @@ In the partition's pin order, ``rsp_data``, ``req_address``, ``req_rkey``,
 Open items and known limits
 ---------------------------
 
-The block is not signed off. These items stand in ``signoff/pending``:
+Both levels are signed off (SIGNOFF PASS with the release bars, release 1.1). Two of
+the project's own checks miss, and stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -625,20 +629,19 @@ The block is not signed off. These items stand in ``signoff/pending``:
 
    * - Item
      - Figure and cause
-   * - Input port paths (``btree_top:slack``)
-     - Two or three ends from ``rdma_req_ready`` into ``u_read_arbiter.read_pointer``
-       have 26 ps of setup at SS against about 9 ps of hold padding needed at FF in
-       ``shift`` and ``capture``. The smallest buffer takes more than the setup left,
-       so hold missed by up to 8.9 ps in t10. The release run meets setup there by
-       7.6 ps, and hold misses by 4.8 ps at FF in ``shift`` and ``capture`` on one
-       end from ``rdma_rsp_data[0]``.
    * - Block clock (``own_clock_top``)
-     - Skew 127.5 ps and insertion 772.4 ps at SS (t7) against 50 ps and 500 ps,
-       missed in three attempts (best 100.1 ps and 736.2 ps in t2)
+     - Skew 82.3 ps and insertion 698.3 ps at SS (release 1.1, as release 1.0) against
+       50 ps and 500 ps, missed in every attempt (t2 100.1 ps and 736.2 ps, t7 127.5 ps
+       and 772.4 ps). RVT clock stages take 45 to 65 ps at SS; the top's gated groups are
+       balanced in stages of 34 ps, and the root table's gates stay late with one stage.
    * - Flat timing (``own_flat_timing``)
-     - With both netlists and their parasitics (t7), setup misses by 14.1 ps at SS
-       in ``func`` and hold by 18.7 ps at FF in ``shift`` and ``capture``. Functional
-       hold is met at every corner.
+     - With both netlists and their parasitics (release 1.1), every register and boundary
+       path passes. Port paths miss: setup -28.3 ps at SS in ``func`` on ``rdma_req_data``
+       outputs, and hold on inputs in ``shift`` and ``capture`` (-10.1 ps at SS, -3.5 ps
+       at FF, -3.2 ps at TT). Flat, the ``core_clk`` budgets count from a partition's
+       register (``u_engine1/u_context_store.queue[8][4]``, 548.1 ps early at SS), where
+       the top's sign-off counts them from ``u_response_router.column[1].data[479]``
+       (625.9 ps).
 
 These limits of the delivered views and layout are known:
 

@@ -20,7 +20,7 @@ btree_top,core_area_um2,282638
 btree_top,die_area_um2,285070
 btree_top,excepted_endpoints,382
 btree_top,exceptions,12
-btree_top,hold_slack_ns,-0.004806
+btree_top,hold_slack_ns,0.001725
 btree_top,max_delays_ns,1.176
 btree_top,period_ns,1.176
 btree_top,power_mw,356.331

@@ -6,7 +6,7 @@ of each stage (SS unless named) and from ``signoff run signoff/btree_top.toml --
 where marked as sign-off.
 
 t3: column drivers, port buffers, a routed-tree balance and the timing rounds after routing
-------------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------------
 
 **Column drivers.** In t2 the legalizer had spread dense runs of the column broadcasts' drivers 20 to 45 um along
 the strip, and the far partitions' pins saw up to 0.51 ns of slew. Two faults lay behind it: nets whose source was
@@ -199,3 +199,85 @@ Own checks on the same build: block skew 82.3 ps and insertion 698.3 ps at SS (t
 timing passes every register and boundary path, and misses input port paths (setup -28.3 ps at func SS, hold
 -10.4 ps at FF and -3.2 ps at TT in the test modes), whose budgets flat count from a reference register chosen
 among the partitions' registers too.
+
+t13: the last input hold end, and the flow read against sign-off's parasitics
+-----------------------------------------------------------------------------
+
+Release 1.0's one miss was ``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]``: hold -4.8 ps at FF in
+shift and capture. The ECO's pad step had listed it among 3 short hold ends and placed nothing, since the flow
+read 30.3 ps of setup there at func SS and an RVT BUFx2 takes about as much. Timed in the router's timer with
+sign-off's own parasitics of the same layout, the end read hold -4.6 ps (flow +1.7 ps) and setup +35.6 ps (flow
++30.3 ps): the two extractions place the capturing register's clock a few ps apart relative to its reference
+register, which moves setup and hold by about the same amount in opposite directions. On the clock nets read
+(``clock_scan_run_net``, ``clock_feed_2_north_net``), both give the same resistance within 1% and capacitance
+within 11%, but sign-off writes a long straight run as one resistor with its capacitance at both ends, where the
+router's extraction splits it into segments of about 50 ohm. A trial with the segments' limit raised
+(``-max_res``) moved the medians below by under 1 ps for the rdma and qm groups, so no extraction setting was
+found that closes the gap.
+
+``make port-correlation`` (commit 62102a9) times every input-port end both ways, one mode at one corner a
+session, with the same libraries. On release 1.0 (flow minus sign-off's parasitics, ps):
+
+==================  =====  =====================  =====================
+port group          ends   func SS setup          capture FF hold
+                           median (min, max)      median (min, max)
+==================  =====  =====================  =====================
+``qm_cpl_ready``    202    -14.7 (-18.4, -13.2)   +10.9 (+10.3, +13.5)
+``qm_req_valid``    99     -15.0 (-21.3, -12.7)   +11.1 (+10.4, +11.9)
+``rdma_req_ready``  3      -6.7 (-7.0, -6.2)      +6.9 (+6.5, +7.0)
+``rdma_rsp_data``   512    +4.0 (-5.4, +7.6)      -1.9 (-3.8, +6.2)
+``rdma_rsp_tag``    16     +4.6 (+2.3, +5.3)      -2.3 (-2.6, -1.2)
+==================  =====  =====================  =====================
+
+Of the input ends within 100 ps of failing setup, none read more than 7.6 ps better in the flow. The pad step now
+tries a BUFx2 in RVT, then LVT, then SLVT, keeps the first that leaves 10 ps of setup in the flow (the 15 ps of
+the repair rounds, which work before the last routing, stays), and says which ends it leaves. The lower threshold
+voltages cost less setup at the slow corner for each ps of hold they give at the fast one: a trial that swapped one
+hold buffer of that end between BUFx2 and BUFx4 on sign-off's parasitics read 2.5 ps of setup for each ps of hold in
+RVT and 2.0 in SLVT.
+
+t13 is the flow of commit a9c983e, built whole in a folder of its own against release 1.0's partition; its ECO wrote
+the same DEF as the same ECO run on release 1.0's ``8_balance`` database, and trimmed the same 351 hold buffers.
+The pad step left ``read_pointer``
+(8.5 ps) and ``entry_valid[0]`` (8.9 ps) from ``rdma_req_ready``, where no pad leaves 10 ps of setup, and put
+one SLVT BUFx2 on ``beat_data[0]`` (flow: hold 10.5 ps, setup 12.6 ps). Sign-off
+(``--only slack,electrical,clocks``):
+
+=========================  ==================  ===============================================================
+check                      release 1.0         t13
+=========================  ==================  ===============================================================
+setup, worst (func SS)     +7.6 ps             +7.6 ps
+hold, worst                -4.8 ps (FF, test)  +1.7 ps (FF, shift and capture: ``rdma_req_ready`` into
+                                               ``u_read_arbiter.read_pointer``); ``beat_data[0]`` +4.2 ps
+slack                      open                pass (54 of 54 items)
+electrical                 pass                pass (19 of 19)
+clocks                     pass                pass (18 of 18)
+=========================  ==================  ===============================================================
+
+Release 1.1 (commit a3b3a89)
+----------------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout of commit a3b3a89 built both levels from the
+committed files (the partition as e9 and release 1.0, the top as t13), wrote and read back the hand-off views, and
+ran both whole sign-offs with the release bars (``runs/signoff_btree_engine.txt``, ``runs/signoff_btree_top.txt``):
+
+============  ==================================================================================================
+level         result
+============  ==================================================================================================
+partition     SIGNOFF PASS, 28 checks: setup +75.5 ps, hold +10.7 ps, IR 0.80% VDD and 0.53% VSS
+top           SIGNOFF PASS, 29 checks: setup +7.6 ps (func SS), hold +1.7 ps (FF, shift and capture), IR 1.29%
+              VDD and 1.42% VSS, DRC on the deck's sample of 585 of 2,925 windows, LVS, clocks, electrical, levels,
+              and the record check against ``runs/signoff.csv`` (17 figures)
+============  ==================================================================================================
+
+The top's slack figures were then renewed in ``runs/signoff.csv`` with ``--record --only slack`` on the same
+build. ``make port-correlation`` on it gives the table above again (the flow's extraction is unchanged); the padded
+end ``beat_data[0]`` reads hold +10.7 ps in the flow and +4.4 ps on sign-off's parasitics.
+
+The own checks on the same build: removed cells 0 and SLVT at most 13.4% at every stage of both levels, scan shift
+and the reset X check pass; block skew 82.3 ps and insertion 698.3 ps at SS, as in release 1.0 (missed); flat
+timing misses on port paths only: setup -28.3 ps at func SS on ``rdma_req_data`` outputs, and hold in shift and
+capture on inputs, -10.1 ps at SS (``rdma_rsp_valid``), -3.5 ps at FF (``rdma_req_ready``; release 1.0 read
+-10.4 ps on ``rdma_rsp_data[0]``) and -3.2 ps at TT. Flat, the constraints take a partition's register,
+``u_engine1/u_context_store.queue[8][4]``, as the reference of the ``core_clk`` budgets (548.1 ps, early, at SS),
+where the top's sign-off takes ``u_response_router.column[1].data[479]`` (625.9 ps).
