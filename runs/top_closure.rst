@@ -280,4 +280,10 @@ timing misses on port paths only: setup -28.3 ps at func SS on ``rdma_req_data``
 capture on inputs, -10.1 ps at SS (``rdma_rsp_valid``), -3.5 ps at FF (``rdma_req_ready``; release 1.0 read
 -10.4 ps on ``rdma_rsp_data[0]``) and -3.2 ps at TT. Flat, the constraints take a partition's register,
 ``u_engine1/u_context_store.queue[8][4]``, as the reference of the ``core_clk`` budgets (548.1 ps, early, at SS),
-where the top's sign-off takes ``u_response_router.column[1].data[479]`` (625.9 ps).
+where the top's sign-off takes ``u_response_router.column[1].data[479]`` (625.9 ps). A timing session of the
+flat check's kind on the same netlists and parasitics, with the mean arrival queried (not a committed check),
+read at SS: the constraints' mean of all 74,191 register clock pins at 595.2 ps (midway between early and late),
+the flat reference at 595.2 ps and the top's reference at 622.4 ps; late arrivals average 641.9 ps over the
+partitions' 68,256 registers and 664.5 ps over the top's 5,847 (at FF 388.4 and 401.6 ps). The partitions'
+registers, eight in nine of the block's, come about 23 ps before the top's, so the flat budgets count from a
+register 27 ps earlier than the top's own.
