@@ -389,3 +389,254 @@ sequential libraries was dropped. C7: the round fails if the arrival procedure p
 the scenes. C1's comment was corrected. C2 (the router writes wide-rule nets at minimum width) and C11 (no IR run
 on the new grid at the time) are answered by the whole sign-off of the release run, and C2 stays listed in the
 integration notes.
+
+Review of a balance aim trial after release 1.1 (t14, not taken)
+----------------------------------------------------------------
+
+A change to the top's routed-tree balance was reviewed as a trial, before any decision
+to land it. The balance aims every top register group at the latest partition clock
+pin plus the partitions' own latency from their timing view (346.4 + 302.9 = 649.3 ps
+at SS on release 1.1's routed top). The change keeps that aim for the partition pins
+and the ``fab_clk`` tree. The ``core_clk`` groups are aimed instead at the level whose
+predicted register-weighted mean equals the partitions' mean arrival, which is the
+mean pin plus the same latency (641.1 ps). Six of the root table's gates and one
+column gate stay late with every removable stage gone, so that level came out at 599.1
+ps. Thirteen groups lost one or two stages more than in release 1.1, 17 stages in all,
+and the top's ``core_clk`` registers came 21.2 ps earlier on average at SS. The change
+is meant for flat timing, whose port budgets count from the register nearest the mean
+of all 74,191 register clock pins, eight in nine of them the partitions'.
+
+The checks read run t14, which is the change applied to release 1.1's ``8_route``
+database followed by the same ECO. They read its balance and ECO logs and reports,
+its block clock and flat timing checks, and its sign-off for slack, electrical and
+clocks, each against the same figures of release 1.1. Sign-off of t14 passed
+electrical and failed slack and clocks. No power analysis, IR, DRC or whole sign-off
+ran on t14.
+
+.. list-table:: Release 1.1 and t14, at SS unless named
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.1
+     - t14
+   * - Aim of the top's ``core_clk`` groups in the balance
+     - 649.3 ps
+     - 599.1 ps
+   * - Delay stages in the top's clock (of them BUFx16f)
+     - 92 (11)
+     - 75 (12)
+   * - Hold buffers in the final netlist
+     - 11,476
+     - 11,765
+   * - Flow after the ECO, setup and hold
+     - +2.1 and +8.5 ps
+     - +2.9 and +4.6 ps
+   * - Sign-off, setup in ``func``
+     - +7.6 ps
+     - +19.0 ps
+   * - Sign-off, hold at FF in ``shift`` and ``capture``
+     - +1.7 ps
+     - -3.5 ps
+   * - Sign-off, hold at FF in ``func``
+     - +11.7 ps
+     - +6.1 ps
+   * - Sign-off, hold at TT in ``shift`` and ``capture``
+     - +13.0 ps
+     - +8.4 ps
+   * - Sign-off, ``core_clk`` port skew at SS, TT and FF (limit 58.8 ps)
+     - 25.5, 35.1 and 42.1 ps
+     - 58.5, 63.6 and 64.1 ps
+   * - Sign-off, mean arrival at the top's registers at SS, TT and FF
+     - 625.9, 472.7 and 381.2 ps
+     - 604.7, 457.9 and 370.1 ps
+   * - Block skew and insertion (plan 50 and 500 ps)
+     - 82.3 and 698.3 ps
+     - 111.5 and 698.4 ps
+   * - Flat timing, setup in ``func``
+     - -28.3 ps
+     - +7.9 ps
+   * - Flat timing, hold in ``shift`` and ``capture`` at SS, TT and FF
+     - -10.1, -3.2 and -3.5 ps
+     - +6.3, +12.6 and +1.1 ps
+   * - Flat timing, worst hold across the boundary at SS, TT and FF
+     - +115.7, +63.7 and +31.3 ps
+     - +82.7, +34.6 and +10.3 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 45 8 22
+
+   * - Case
+     - Checked
+     - Finding
+     - Severity
+     - To follow
+   * - B1
+     - Sign-off slack of t14 in every mode and corner, the ECO's pad step, and the clock
+       of the failing end.
+     - Hold misses by 3.5 ps at FF in ``shift`` and ``capture`` on ``rdma_req_ready``
+       into ``u_read_arbiter.read_pointer``, which kept 1.7 ps in release 1.1.
+       ``rdma_rsp_data[0]`` and ``entry_valid[0]`` keep 0.4 and 0.9 ps (release 1.1 4.2
+       and 6.2 ps). These registers are clocked from ``clock_feed_2_north``, which has
+       no stage to drop and moved only by its one stage taking BUFx16f. The top's mean,
+       and the reference register with it, came 21.2 ps earlier at SS and 11.1 ps at FF,
+       so every input into such a group gains setup at SS and loses hold at FF. Setup on
+       this end went from +7.6 to +20.8 ps. The flow read its hold at +4.6 ps (release
+       1.1 +8.5 ps), 8.1 ps better than sign-off, close to the 6.5 to 7.0 ps by which
+       the flow reads this input better than sign-off's parasitics. The pad step left it
+       and five other ends short (release 1.1 two), because no pad kept the flow's setup
+       margin of 10 ps.
+     - High
+     - Do not land the change as it is, since it turns the top's passing sign-off into a
+       failing one. Judge any aim of the top's groups by the top's own sign-off at TT
+       and FF, not by the flow or flat timing.
+   * - B2
+     - Sign-off's clocks check of the registers on port paths around the mean, at SS, TT
+       and FF in every mode.
+     - The ``core_clk`` port skew fails at TT (63.6 ps) and FF (64.1 ps) against 58.8
+       ps, and passes at SS with 0.3 ps to spare (58.5 ps). At every corner the register
+       is ``u_response_router.column[0].data[97]``, which was already the earliest port
+       register at FF in release 1.1 (42.1 ps before the mean). Its gate lost two
+       stages, 32 ps of early arrival at FF in flat timing, while the mean moved 11.1
+       ps. The groups that lost two stages (response router columns 0 and 3, completion
+       merge column 2 and ``clock_feed_0_south``) moved about 1.4 stages ahead of the
+       reference, and those that lost none moved 0.6 stage behind it, so the change
+       widens the spread that this check bounds. In ``shift`` and ``capture`` the same
+       register lies up to 63.6 ps from the mean, within the limit of 500 ps for
+       ``scan_clk``.
+     - High
+     - Read the port skew at all three corners before an aim lands. A group of port
+       registers must not move against the top's mean by more than the check's margin,
+       which was 16.7 ps at FF for this group in release 1.1.
+   * - B3
+     - Block skew and insertion at SS with both netlists and their parasitics, and the
+       earliest and latest registers.
+     - Skew rises from 82.3 to 111.5 ps, 2.2 times the plan's 50 ps, and insertion stays
+       at 698.4 ps. The latest register is the same in both runs
+       (``u_lookup_dispatch.column[2].key[23]``, behind a column gate with no stage to
+       drop). The earliest is now a top register,
+       ``u_response_router.column[0].data[97]`` at 586.9 ps, where release 1.1's was a
+       partition's (``u_engine7/u_context_store.queue[3][3]`` at 616.0 ps). The change
+       widens the spread from the early end and leaves the late end that makes the miss.
+       Sign-off's clock skew figure for the top goes from 106.0 to 135.5 ps.
+     - Medium
+     - The regression is not acceptable against the flat gain (see below). The pending
+       list keeps release 1.1's figures as the best for ``own_clock_top``.
+   * - B4
+     - Hold and setup across the partitions' boundary, flat at SS, TT and FF and in the
+       top's sign-off through the views, and the partition's input constraints.
+     - The registers of response router column 0 are now clocked 107 ps before engine
+       0's capturing registers at FF (283.6 against 391.1 ps in flat timing, release 1.1
+       315.8 against 390.2 ps). The worst hold across the boundary falls from 31.3 to
+       10.3 ps at FF, 63.7 to 34.6 ps at TT and 115.7 to 82.7 ps at SS, in each case on
+       ``column[0].data`` into ``u_engine0/rsp_data_q``. Sign-off reads these paths
+       through the view at +6.1 ps at FF, now the worst hold of ``func``. The
+       partition's constraints take its inputs as launched by top registers clocked at
+       the partition's mean latency, with 30 ps of minimum input delay. That was not
+       true in release 1.1 either, and the change moves the launch further ahead, so
+       only the top's timing and flat timing see these paths. Setup from the partitions
+       into the top falls from 88.0 to 69.3 ps at SS (``u_engine4`` requests into
+       ``u_read_arbiter.entry_request``), with room left.
+     - Medium
+     - Leave the column groups that feed the partitions where they are under any new
+       aim, or read boundary hold at FF before it lands. State in the partition's
+       constraints how far ahead of its mean the top launches, with the top's figure.
+   * - B5
+     - Hold buffers, delay stages and area in both final netlists and ECO logs.
+     - The main hold repair inserted 11,235 buffers (release 1.1 10,993) and the trim
+       took off 107 (351), which leaves 11,765 hold buffers against 11,476. The balance
+       left 75 delay stages against 92. The design area goes from 202,461 to 202,486
+       um2. No power analysis ran on t14, so the net effect of 17 fewer clock stages,
+       which switch every cycle, and 289 more hold buffers on data paths is not known.
+     - Low
+     - Run the power analysis of the sustained workload if a change of aim lands.
+   * - B6
+     - The ``fab_clk`` tree and the core-fab crossings in the three modes.
+     - The ``fab_clk`` group kept its aim and its added stage (88 registers, one stage
+       in both runs), and sign-off's ``fab_clk`` mean is unchanged (606.0 and 606.1 ps
+       at SS, 332.4 ps at FF). In ``func`` the crossings are bounded without clock
+       latency and do not depend on the aim (worst crossing setup in flat timing 19.3
+       ps, release 1.1 18.9 ps). In ``shift`` and ``capture`` both trees run from
+       ``scan_clk``, and the core registers now come 21 ps earlier at SS against the fab
+       registers, which the integration notes describe as brought near the core
+       registers' time. No core-fab crossing is among the worst hold paths that sign-off
+       and flat timing list for any mode and corner.
+     - Low
+     - If the core groups move, move the fab tree with them, or read and record the
+       crossing margins in ``capture`` at FF.
+   * - B7
+     - The definition of the aim in the change, against the balance log of both rounds.
+     - The aim is not a time at which any group is placed. It is the lowest value, in 1
+       ps steps from 60 ps below the partitions' mean to 20 ps above it, at which
+       rounding each group's change to whole stages gives the smallest predicted gap,
+       and the gap is a step function of it. An aim at the edge of that range is not
+       reported. The prediction puts every group at the middle of its latest arrivals
+       and every stage at 34 ps, and it leaves out the stages that the lower aim swaps
+       to BUFx16f. The swap rule, written for gates late at the end of a long run, now
+       also fires on completion merge column 1, lookup dispatch column 1 and
+       ``clock_feed_2_north``. The last one sits on column 2's branch, whose engines 2
+       and 6 now reach their pins at 340.9 and 333.5 ps (release 1.1 339.0 and 332.2
+       ps). The match is computed at SS alone. It held within a few ps at the other
+       corners because the top's mean moved by 21.2, 14.8 and 11.1 ps at SS, TT and FF,
+       near the offsets of 23 ps at SS and 13 ps at FF, but nothing in the change checks
+       this, and the offset at TT was not measured. With 34 ps stages, the mean is
+       matched to 0.1 ps by moving some groups two stages and others none.
+     - Medium
+     - If a mean-based aim is kept, make it a target time with each group rounded to its
+       nearest stage, let the balance fail when the search reaches its bounds, and check
+       the result at TT and FF on the routed tree.
+   * - B8
+     - The change against the specification (Clock tree, Port windows) and the
+       integration notes (Port timing).
+     - The specification aims the top's registers at the partition pin plus the view's
+       latency, and the partition's constraints rely on it. The change replaces that aim
+       with one set by flat timing's reference, which changes the clock plan and needs
+       the specification changed with it. Under it lies a question of definition. Port
+       windows counts a budget from the mean arrival at the block's registers. Flat
+       timing takes that mean over all 74,191 register clock pins, while the top's
+       sign-off, which sees the partitions as views, takes it over the top's own 5,935,
+       and the integration notes give sign-off's reference as the block's.
+     - Medium
+     - Settle in Port windows which mean the budgets count from, and for which reader
+       (the top's sign-off, or a chip team that times the block flat with the handed-off
+       constraints), before the tree is moved to suit either.
+   * - B9
+     - What flat timing's pass rests on.
+     - Flat timing reads the top's parasitics from the flow's own extraction. The port
+       correlation of release 1.0 and 1.1 showed the flow reading hold on
+       ``rdma_req_ready`` 6.5 to 7.0 ps better than sign-off's parasitics. The flat pass on that end at FF is +1.1 ps,
+       so it would miss by 5.4 to 5.9 ps on sign-off's parasitics, and the top's
+       sign-off of the same layout misses it by 3.5 ps.
+     - Medium
+     - Run flat timing on sign-off's extraction of the top before its figures are used
+       to choose a tree.
+   * - B10
+     - The figures given with the change against release 1.1's logs.
+     - The flow figures quoted for release 1.1 (setup +2.1 ps, hold +1.7 ps) are those
+       of t12 and release 1.0. Release 1.1's own ECO ended at setup +2.1 ps and hold
+       +8.5 ps, so t14's hold of +4.6 ps is a loss of 3.9 ps, not a gain.
+     - Low
+     - Use release 1.1's figures in the record of t14.
+
+The block-skew regression is not acceptable against the flat timing gain. The gain is
+on one of the project's own checks and rests partly on the flow's extraction (B9).
+Against it, the change fails two checks of the top's sign-off that release 1.1 passed
+(B1, B2), takes 21 ps of hold at FF from the top's paths into the partitions (B4), and
+moves a listed miss further from its target (B3).
+
+The cause that the change works around lies at the late end of the top's tree. The
+old aim lies 8.2 ps above the partitions' mean by construction, because it starts
+from the latest partition pin (346.4 ps) rather than from their mean (338.2 ps). The
+late groups hold the top's mean up and set the block's latest register. These are
+six of the root table's gates, which needed two or three stages off at the first
+round (707 to 739 ps) and had one, and the gate of lookup dispatch column 2, which has
+none and clocks the block's latest register at 698.4 ps. A better fix aims the groups
+at the partitions' mean pin plus their latency and rounds each group to its nearest
+stage. The late gates are then brought to that aim by building the run to them from
+placed stages of the trunk's cell, as the ``scan_clk`` route has been built since t8,
+so that their arrival is a stage count that the balance can reduce rather than one
+stage at the end of a plain run of up to 300 um. That lowers the top's mean from its
+late end, so that skew and insertion fall with it instead of rising. The fix should be
+judged by the top's sign-off at SS, TT and FF (slack and clocks), by flat timing on
+sign-off's parasitics, and by the block clock script.

@@ -287,3 +287,38 @@ the flat reference at 595.2 ps and the top's reference at 622.4 ps; late arrival
 partitions' 68,256 registers and 664.5 ps over the top's 5,847 (at FF 388.4 and 401.6 ps). The partitions'
 registers, eight in nine of the block's, come about 23 ps before the top's, so the flat budgets count from a
 register 27 ps earlier than the top's own.
+
+t14 (not taken): the top's registers aimed at the partitions' mean arrival
+--------------------------------------------------------------------------
+
+A trial on release 1.1's routed database (``8_route``), then the same ECO, with one change to the routed-tree
+balance: the top's register groups are aimed, not at the latest partition pin plus the partitions' own latency
+(649.3 ps), but at the level that brings the register-weighted mean of the top's groups, as their delay stages
+would move them, to the partitions' mean (mean partition pin plus own latency, 641.1 ps). With the root table's
+gates and a column gate still 30 to 90 ps late on one stage, that level came out at 599.1 ps, and most groups
+lost one or two stages; the partition pins and the ``fab_clk`` tree kept the old aim. The change was reviewed
+(``doc/design_review.rst``, balance aim trial) and is not in the repository.
+
+========================================  ============================  ============================
+figure                                    release 1.1                   t14
+========================================  ============================  ============================
+flow after the ECO, setup / hold          +2.1 / +8.5 ps                +2.9 / +4.6 ps
+own flat timing, worst setup              -28.3 ps (func SS, outputs)   +7.9 ps (func SS)
+own flat timing, worst hold               -10.1 ps (SS, test modes)     +1.1 ps (FF, test modes)
+block skew / insertion at SS              82.3 / 698.3 ps               111.5 / 698.4 ps
+sign-off setup (func SS)                  +7.6 ps                       +19.0 ps
+sign-off hold                             +1.7 ps                       -3.5 ps (FF, shift and capture)
+sign-off core_clk port skew, TT / FF      35.1 / 42.1 ps                63.6 / 64.1 ps (limit 58.8)
+========================================  ============================  ============================
+
+Sign-off ran ``--only slack,electrical,clocks`` on t14: electrical passes; slack misses on ``rdma_req_ready`` into
+``u_read_arbiter.read_pointer`` (-3.5 ps at FF in shift and capture), whose clock group had no stage to drop while
+the reference register moved 11 ps earlier at FF; clocks misses the port skew at TT and FF on
+``u_response_router.column[0].data[97]``, whose gate lost two stages. Flat timing passes at every mode and corner
+once the top's registers sit at the partitions' mean, which confirms the cause given for release 1.1, but on the
+flow's extraction, which reads the ``rdma_req_ready`` ends 6.5 to 7 ps better on hold than sign-off's parasitics.
+The trial is not taken: it turns two passing checks of the top's sign-off into misses and raises the block skew by
+29 ps. The review places the cause at the late end of the tree (the root table's gates and the gate of lookup
+dispatch column 2, on one stage at the end of plain runs of up to 300 um) and the next step there: aim at the
+partitions' mean pin plus their latency, and build the runs to the late gates from placed stages of the trunk's
+cell, so that the late end comes down instead of the early end moving away.
