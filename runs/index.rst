@@ -38,12 +38,13 @@ t13    a9c983e    hold pads in RVT, LVT, then SLVT         sign-off  +7.6       
 rel    a3b3a89    release 1.1, partition, --release        sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
 rel    a3b3a89    release 1.1, top, --release              sign-off  +7.6       0         +1.7      pass  SIGNOFF PASS
 t14    --         aim at the partitions' mean arrival      sign-off  +19.0      0         -3.5      --    not taken, skew 111.5
+t15    --         aim at the partitions' mean pin          ECO       -3.2       -3.8      -3.4      --    not taken
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit, but for t14, which was not taken (``top_closure.rst``). Overflow: t7's global routing left 231
+commit, but for t14 and t15, which were not taken (``top_closure.rst``). Overflow: t7's global routing left 231
 gcell edges over the router's reduced capacity, all with free tracks. Records: ``engine_closure.rst`` (e1 to e9),
-``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t14 and both releases), ``function.rst`` (bench,
+``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t15 and both releases), ``function.rst`` (bench,
 coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release 1.0), ``views.rst`` (the
 hand-off views and their read-back), ``power.rst`` (power and the IR sum, t7 and release 1.0). ``signoff.csv`` holds
 the figures of release 1.0's whole sign-offs with ``--record``, with the top's slack figures renewed on release 1.1

@@ -322,3 +322,10 @@ The trial is not taken: it turns two passing checks of the top's sign-off into m
 dispatch column 2, on one stage at the end of plain runs of up to 300 um) and the next step there: aim at the
 partitions' mean pin plus their latency, and build the runs to the late gates from placed stages of the trunk's
 cell, so that the late end comes down instead of the early end moving away.
+
+t15 (not taken) tried the first half of that step alone: every group, the ``fab_clk`` tree's among them, aimed at
+the partitions' mean pin plus their latency (641.1 ps in place of 649.3 ps), each rounded to its nearest stage. The
+flow after the ECO read setup -3.2 ps and hold -3.4 ps (``read_pointer`` left at -3.6 ps, no pad keeping 10 ps of
+setup); flat timing passed setup (+1.0 ps at func SS) and missed hold in the test modes by more than release 1.1
+(-14.1, -14.8 and -10.3 ps at SS, FF and TT); block skew 82.4 ps. It was not signed off. Moving groups by whole
+34 ps stages does not bring the top's mean to the partitions' without the late gates brought down first.
