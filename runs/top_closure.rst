@@ -211,8 +211,8 @@ sign-off's own parasitics of the same layout, the end read hold -4.6 ps (flow +1
 register, which moves setup and hold by about the same amount in opposite directions. On the clock nets read
 (``clock_scan_run_net``, ``clock_feed_2_north_net``), both give the same resistance within 1% and capacitance
 within 11%, but sign-off writes a long straight run as one resistor with its capacitance at both ends, where the
-router's extraction splits it into segments of about 50 ohm. A trial with the segments' limit raised
-(``-max_res``) moved the medians below by under 1 ps for the rdma and qm groups, so no extraction setting was
+router's extraction splits it into segments of about 50 ohm. A trial with the router's limit on a segment's
+resistance raised moved the medians below by under 1 ps for the rdma and qm groups, so no extraction setting was
 found that closes the gap.
 
 ``make port-correlation`` (commit 62102a9) times every input-port end both ways, one mode at one corner a
