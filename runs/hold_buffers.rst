@@ -188,3 +188,7 @@ its early and late arrival at FF, which is what each test-mode hold window loses
 review, C1), and the test modes still set 99 to 100% of the requirement. The largest avoidable group is now the
 feeds' registers into the clock gates' registers (2,586 buffers, +41 ps median): the gates still come about one
 delay stage (34 ps) after the feeds, the granularity of the balance.
+
+On release 1.1 (commit a3b3a89, the same ``make hold-causes`` on its build) the top counts 11,477 hold buffers, of
+which 5,985 are needed by these sessions, one more of each than release 1.0; release 1.1 adds one SLVT pad on
+``rdma_rsp_data[0]``.
