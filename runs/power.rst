@@ -143,6 +143,6 @@ VSS   0.53% (3.74 mV)  1.42% (9.92 mV)  1.95%  3%
 The denser M8 and M9 mesh took the top's VSS drop from 2.10% to 1.42%; the partition's VDD drop rose from 0.52%
 to 0.80% with the vias taken off its tag memories' pin edges (e9).
 
-Release 1.1 (commit a3b3a89): ``make power`` on its build gave the same figures at TT for both levels (partition
-22.17 mW, top 196.16 mW) and at SS for the partition (21.16 mW); the top's SS session had not ended when these
-records were written. Its sign-off gave the same supply drops, so the sums per rail stand (VDD 2.08%, VSS 1.95%).
+Release 1.1 (commit a3b3a89): ``make power`` on its build gave the same figures as release 1.0 at both corners
+(partition 22.17 mW at TT and 21.16 mW at SS, top 196.16 mW and 184.82 mW), and the same sums per rail from its
+sign-off's drops (VDD 2.08%, VSS 1.95%).
