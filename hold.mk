@@ -68,3 +68,20 @@ port-correlation: THREADS = $(CORR_THREADS)
 port-correlation: $(foreach check,$(CORR_CHECKS),$(CORR_DIR)/flow.$(check).tsv $(CORR_DIR)/signoff.$(check).tsv)
 	@python3 scripts/port_correlation.py $(foreach check,$(CORR_CHECKS),--check $(check) \
 		$(CORR_DIR)/flow.$(check).tsv $(CORR_DIR)/signoff.$(check).tsv) | tee $(CORR_DIR)/summary.txt
+
+# the top's clock arrivals at the slow corner in functional mode, each group's latest register and each partition's
+# pin, read from the flow's extraction and from sign-off's parasitics of the same layout
+CLOCK_CORR_LIBS = $(LIBS_SS) $(HOLD_ENGINE_VIEWS)/btree_engine.func.SS.lib
+$(CORR_DIR)/flow.clocks.tsv $(CORR_DIR)/signoff.clocks.tsv: $(CORR_DIR)/%.clocks.tsv: $(CORR_TOP_BUILD)/9_eco.odb \
+		scripts/clock_correlation.tcl $(TOP_SDC_FUNC)
+	@mkdir -p $(CORR_DIR)
+	@$(if $(filter signoff,$*),test -s $(CORR_SIGNOFF)/parasitics/SS.spef || \
+		{ echo "clock correlation: FAIL no $(CORR_SIGNOFF)/parasitics/SS.spef"; exit 1; })
+	@CORR_LIBS="$(CLOCK_CORR_LIBS)" CORR_DB=$(CORR_TOP_BUILD)/9_eco.odb CORR_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	CORR_SPEF=$(if $(filter signoff,$*),$(CORR_SIGNOFF)/parasitics/SS.spef) CORR_SDC=$(TOP_SDC_FUNC) CORR_OUT=$@ \
+	$(PNR_RUN) $(PNR_LOG) $@.log scripts/clock_correlation.tcl > /dev/null || { tail -3 $@.log; exit 1; }
+
+.PHONY: clock-correlation
+clock-correlation: THREADS = $(CORR_THREADS)
+clock-correlation: $(CORR_DIR)/flow.clocks.tsv $(CORR_DIR)/signoff.clocks.tsv
+	@python3 scripts/clock_correlation.py $^ | tee $(CORR_DIR)/clocks.txt

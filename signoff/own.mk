@@ -41,7 +41,7 @@ OWN_TOP_MODES = --mode func constraints/btree_top_func.sdc --mode shift constrai
 	--mode capture constraints/btree_top_capture.sdc
 
 OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
-	own-layout-engine own-layout-top own-flat-timing
+	own-layout-engine own-layout-top own-flat-timing own-flat-timing-signoff
 
 .PHONY: own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS)
 own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS): THREADS = $(OWN_THREADS)
@@ -137,6 +137,23 @@ own-flat-timing: own-engine-parasitics own-top-current
 	@python3 scripts/flat_timing.py --runner "$(PNR_RUN)" --engine-netlist $(OWN_ENGINE_NETLIST) \
 		--engine-spef $(OWN_ENGINE_SPEF) --top-netlist $(OWN_TOP_NETLIST) --top-spef $(OWN_TOP_SPEF) \
 		--instances $(OWN_ENGINES) $(OWN_CORNERS) $(OWN_TOP_MODES) --work $(OWN_DIR)/flat
+
+# flat timing once more on the extraction that each level's sign-off wrote, which reads the long nets of the top's
+# clock trees later against the partitions than the flow's extraction does (runs/top_closure.rst, release 1.2).
+# Sign-off extracts each level once and writes the same file for every corner. The check needs both levels'
+# sign-off first, and fails without their files or where one is older than the database that it describes
+OWN_SIGNOFF_DIR ?= build/signoff
+OWN_ENGINE_SIGNOFF_SPEF ?= $(OWN_SIGNOFF_DIR)/$(ENGINE)/parasitics/SS.spef
+OWN_TOP_SIGNOFF_SPEF ?= $(OWN_SIGNOFF_DIR)/btree_top/parasitics/SS.spef
+own-flat-timing-signoff: own-top-current
+	@for pair in "$(OWN_ENGINE_SIGNOFF_SPEF) $(OWN_ENGINE_DB)" "$(OWN_TOP_SIGNOFF_SPEF) $(OWN_TOP_DB)"; do \
+	  set -- $$pair; \
+	  test -s $$1 || { echo "FAIL no $$1: the level's sign-off writes it"; exit 1; }; \
+	  test ! $$1 -ot $$2 || { echo "FAIL $$1 is older than $$2"; exit 1; }; \
+	done
+	@python3 scripts/flat_timing.py --runner "$(PNR_RUN)" --engine-netlist $(OWN_ENGINE_NETLIST) \
+		--engine-spef $(OWN_ENGINE_SIGNOFF_SPEF) --top-netlist $(OWN_TOP_NETLIST) --top-spef $(OWN_TOP_SIGNOFF_SPEF) \
+		--instances $(OWN_ENGINES) $(OWN_CORNERS) $(OWN_TOP_MODES) --work $(OWN_DIR)/flat_signoff
 
 # each check seen to fail on a bad input of its own
 test-own-checks:
