@@ -1224,3 +1224,11 @@ processed (E3, listed in the integration notes), response router columns 1 and 2
 the row channel (E4), the partition's constraints do not state the top's launch offset and the setup loss from the
 partitions into the read arbiter is not explained (E6), and the crossing margins in ``capture`` were not read (E9).
 The power analysis of t24's layout (E7) is in ``runs/power.rst``.
+
+Since then (commit edaa281), flat timing on the parasitics that both levels' sign-off wrote is one of the project's
+own checks, ``own-flat-timing-signoff``, as B9 and E5 ask. On release 1.2's build it misses by 0.6 ps of setup
+(``rdma_up``) and 6.9 ps of hold at FF in the test modes (``rdma_req_ready`` into ``entry_valid[0]``), where the
+check on the flow's extraction passes. ``make clock-correlation`` puts the cause in the top's clock trees: sign-off's
+extraction reads up to 18% more capacitance on some of the tree builder's nets, and 13 of the top's 27 clock groups,
+the read arbiter's among them, come 13.6 to 31.0 ps later against the partitions than the flow balanced them
+(``runs/top_closure.rst``). Both stay listed.

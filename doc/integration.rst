@@ -642,14 +642,15 @@ the project's own figures stay open, and stand in ``signoff/pending``:
        registers of theirs that stand in the row channel, and come 32 to 51 ps after
        the aim.
    * - Flat timing (``own_flat_timing``)
-     - With both netlists and the top's flow extraction (release 1.2), every path
-       passes at every mode and corner. On sign-off's extraction of the same layout the
-       read arbiter's port paths miss: setup -5.7 ps at SS in ``func`` on
-       ``rdma_req_data[72]``, hold -5.1 ps at FF and -2.9 ps at TT in ``shift`` and
-       ``capture`` on ``rdma_req_ready`` into ``entry_valid[0]``. Flat, the
-       ``core_clk`` budgets count from a register about 22 ps earlier than the top's
-       sign-off takes, and the read arbiter's registers did not come earlier with the
-       top's mean.
+     - With both netlists and the flow's extraction of both levels (release 1.2), every
+       path passes at every mode and corner. On the parasitics that each level's
+       sign-off wrote for the same layouts (``own-flat-timing-signoff``) the port paths
+       miss: setup -0.6 ps at SS in ``func`` on ``rdma_up``, hold -6.9 ps at FF and
+       -4.0 ps at TT in ``shift`` and ``capture`` on ``rdma_req_ready`` into
+       ``entry_valid[0]``. Flat, the budgets count from a partition's register, and
+       sign-off's extraction puts 13 of the top's 27 clock groups, the read arbiter's
+       among them, 13.6 to 31.0 ps later against the partitions than the flow's
+       extraction, by which the tree was balanced (``runs/top_closure.rst``).
 
 These limits of the delivered views and layout are known:
 

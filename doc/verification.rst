@@ -280,7 +280,11 @@ fails when one of them is missing or older than a stage before it.
    * - ``own-flat-timing``
      - The top with the partitions' netlists and parasitics, in ``func``, ``shift``
        and ``capture`` at the slow, typical and fast corners, setup and hold,
-       covering all boundary paths and the core-fab crossings in ``capture``
+       covering all boundary paths and the core-fab crossings in ``capture``, on the
+       flow's extraction of both levels
+   * - ``own-flat-timing-signoff``
+     - The same on the parasitics that each level's sign-off wrote, after both
+       sign-offs; it fails without them or where they are older than the database
    * - ``test-own-checks``
      - Runs each check above on a bad input of its own in ``tests/cases/`` and
        requires the failure that names the planted fault

@@ -434,3 +434,68 @@ The cell area fell with the hold buffers (9,068 against 11,477 on the same layou
 The own checks on the same build: removed cells 0 and SLVT at most 10.7% at every stage of both levels, scan shift and
 the reset X check pass, flat timing passes at every mode and corner (setup +0.9 ps at func SS, hold +5.9 ps at FF in
 the test modes), block skew 75.2 ps and insertion 691.9 ps at SS (missed).
+
+Flat timing on sign-off's extraction, and t25
+---------------------------------------------
+
+The project's flat timing check reads the flow's extraction of both levels. Run on the parasitics that each
+level's sign-off wrote for the same layouts (release 1.2's build; since commit edaa281 the own check
+``own-flat-timing-signoff``), it misses where the flow's reading passes:
+
+==============================  ==========================  ==========================  =========================
+reading (release 1.2's build)   setup, func SS              hold, shift and capture FF  hold, shift and capture TT
+==============================  ==========================  ==========================  =========================
+flow's extraction, both levels  +0.9 ps (``rdma_up``)       +5.9 ps                     +8.4 ps
+sign-off's, both levels         -0.6 ps (``rdma_up``)       -6.9 ps                     -4.0 ps
+==============================  ==========================  ==========================  =========================
+
+The hold misses are ``rdma_req_ready`` into ``u_read_arbiter.entry_valid[0]`` (-6.9 ps at FF; ``entry_valid[1]``
+-1.2 ps) and ``rdma_rsp_data[0]`` into ``u_response_router.beat_data[0]`` (-3.0 ps at FF); the setup miss is
+``rdma_up`` from ``u_response_router.rdma_up``, and ``rdma_req_data[72]`` from the read arbiter keeps +0.7 ps. The
+top's own sign-off reads the same ends at +6.1 ps of hold (``entry_valid[0]``, FF) and +28.9 ps of setup, since its
+budgets count from a register of the top.
+
+Both readings of ``entry_valid[0]`` at FF in shift mode, path by path with the clock expanded (the timer, both
+netlists, release 1.2's build): the reference register, a partition's, comes 13.6 ps later on sign-off's extraction
+(545.9 against 559.5 ps) and the read arbiter's register 25.4 ps later (629.4 against 654.8 ps). About 12 to 13 ps of
+each is the scan clock's run to the clock mux, which both paths share; the rest of the read arbiter's is its feeder's
+tree, whose first buffer alone reads 8.8 ps slower. ``make clock-correlation`` (commit edaa281) reads every group's
+latest register at SS in functional mode both ways:
+
+===============================================  =====  ===========  ========  ==========
+group (release 1.2's build, SS, late arrival)    regs   flow (ps)    sign-off  difference
+===============================================  =====  ===========  ========  ==========
+partition clock pins (8)                         --     331 to 346   333-347   -0.3 to +6.5
+``clock_feed_2_south`` (read arbiter's other)    251    646.5        677.6     +31.0
+root table gates (8)                             768    638 to 669   659-692   +19.5 to +22.3
+``clock_feed_1_south``                           816    683.2        699.4     +16.2
+lookup dispatch column 1                         179    653.9        669.4     +15.5
+``clock_feed_2_north`` (read arbiter)            244    651.2        666.5     +15.3
+completion merge column 1                        97     638.2        651.8     +13.6
+the other 14 groups                              3,492  --           --        -4.2 to +8.8
+mean of the top's 5,847 registers                5,847  656.8        665.2     +8.4
+===============================================  =====  ===========  ========  ==========
+
+Net by net (``scripts/clock_correlation.py`` for arrivals, the two SPEF files for resistance and capacitance), the
+difference follows capacitance. The tree builder's net below the read arbiter's other feeder,
+``clknet_0_clock_feed_2_south_net``, has 1,983 ohm in 43 resistors of at most 50 ohm and 16.5 fF in the flow, and
+1,990 ohm in 8 resistors, one of them 1,494 ohm, and 19.3 fF at sign-off; the feeder's own net reads 20.3 and 24.0
+fF. The trunk's ``clock_branch_2_net`` is lumped the same way at sign-off (1,850 ohm in one resistor) but reads 17.9
+fF both ways, and its arrival differs by -1.3 ps. Sign-off's extraction thus counts up to 18% more capacitance on
+some of the tree builder's nets, which run over the logic, and none of the router's extraction settings reproduced
+it on the same layout: the kit's via resistances set on the cut layers (flat timing unchanged, +0.9 and +5.9 ps),
+a neighbour reach of 10 tracks with a context of 5 layers (the same file as without them), and each of the
+extraction's four older versions (within 0.4 fF of the current one on these nets). Release 1.1's record (t13)
+found the lumping; the capacitance is what moves these arrivals.
+
+t25 (not taken) gave the tree builder's 159 nets the trunk's rule of double width and spacing at the tree stage,
+to lower their resistance. Sign-off's extraction still read the same groups 15 to 31 ps later than the flow
+(root table +16.6 to +20.7, ``clock_feed_2_north`` +25.2, ``clock_feed_2_south`` +30.6 ps), the flow's own trees
+came later (the top's mean 665.3 against 656.8 ps; response router column 2 up to 717.9 ps and
+``clock_feed_1_south`` 736.2 ps), and sign-off's slack check missed hold by 9.0 ps at FF on ``entry_valid[0]``
+and its electrical check a port buffer (``rdma_rsp_valid``).
+
+The flow can therefore not read the top's trees as sign-off does, and its balance aims the groups on its own
+reading. What remains is to balance and pad the routed top on sign-off's own parasitics in a further round (the
+read arbiter's feeder would then lose its delay stage, which the balance keeps today), or to build trees without
+long nets over the logic; neither is done. Flat timing on sign-off's extraction stays open in ``signoff/pending``.
