@@ -49,10 +49,11 @@ rel    5953db8    release 1.2, partition, --release        sign-off  +75.5      
 rel    5953db8    release 1.2, top, --release              sign-off  +8.0       0         +5.8      pass  record only: cell area
 rel    432c9d5    release 1.2, top, again, record renewed  sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
 t25    --         tree builder's nets at double width      sign-off  +1.7       0         -9.0      --    not taken
+t26    --         one balance round on sign-off's SPEF     balance   --         --        --        --    read arbiter unmoved
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit, but for t14, t15, t20 to t23 and t25, which were not taken (``top_closure.rst``). Overflow: t7's global routing left 231
+commit, but for t14, t15, t20 to t23, t25 and t26, which were not taken (``top_closure.rst``). Overflow: t7's global routing left 231
 gcell edges over the router's reduced capacity, all with free tracks. Records: ``engine_closure.rst`` (e1 to e9),
 ``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t24 and the releases), ``function.rst`` (bench,
 coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release 1.0), ``views.rst`` (the

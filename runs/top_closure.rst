@@ -496,6 +496,11 @@ came later (the top's mean 665.3 against 656.8 ps; response router column 2 up t
 and its electrical check a port buffer (``rdma_rsp_valid``).
 
 The flow can therefore not read the top's trees as sign-off does, and its balance aims the groups on its own
-reading. What remains is to balance and pad the routed top on sign-off's own parasitics in a further round (the
-read arbiter's feeder would then lose its delay stage, which the balance keeps today), or to build trees without
-long nets over the logic; neither is done. Flat timing on sign-off's extraction stays open in ``signoff/pending``.
+reading. t26 (stopped, not taken) ran one more balance round on release 1.2's routed top with sign-off's
+parasitics read in place of the flow's, feeders allowed to lose their last delay stage: the aim rose to 645.2 ps
+with the partitions' pins, and the round took one stage from completion merge column 2, lookup dispatch column 1
+and ``clock_feed_2_south``. It left the read arbiter's feeder as it was, since its registers (656.9 to 666.5 ps)
+lie within half a stage (17 ps) of the aim, so such a round alone does not mend ``entry_valid[0]``; its ECO was not
+run. What remains is a finer step than a whole stage for the read arbiter's feeder, pads placed on sign-off's own
+parasitics, or trees without long nets over the logic; none is done. Flat timing on sign-off's extraction stays
+open in ``signoff/pending``.
