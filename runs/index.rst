@@ -50,6 +50,8 @@ rel    5953db8    release 1.2, top, --release              sign-off  +8.0       
 rel    432c9d5    release 1.2, top, again, record renewed  sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
 t25    --         tree builder's nets at double width      sign-off  +1.7       0         -9.0      --    not taken
 t26    --         one balance round on sign-off's SPEF     balance   --         --        --        --    read arbiter unmoved
+rec    a5a9607    whole --record, partition                sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
+rec    a5a9607    whole --record, top                      sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
@@ -58,6 +60,6 @@ gcell edges over the router's reduced capacity, all with free tracks. Records: `
 ``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t24 and the releases), ``function.rst`` (bench,
 coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release 1.0), ``views.rst`` (the
 hand-off views and their read-back), ``power.rst`` (power and the IR sum, t7 and release 1.0). ``signoff.csv`` holds
-the figures of release 1.0's whole sign-offs with ``--record``, with the top's slack figures renewed on release 1.1
-(``--record --only slack``) and its cell area on release 1.2 (``--record --only placement``);
+the figures of whole sign-offs of both levels with ``--record`` (rows ``rec``), run on a clean checkout of commit
+a5a9607, whose build repeats release 1.2's layouts (identical DEFs at both levels);
 ``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of release 1.2's runs with ``--release``.

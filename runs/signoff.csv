@@ -20,11 +20,11 @@ btree_top,core_area_um2,282638
 btree_top,die_area_um2,285070
 btree_top,excepted_endpoints,382
 btree_top,exceptions,12
-btree_top,hold_slack_ns,0.001725
+btree_top,hold_slack_ns,0.005753
 btree_top,max_delays_ns,1.176
 btree_top,period_ns,1.176
-btree_top,power_mw,356.331
-btree_top,setup_slack_ns,0.007582
+btree_top,power_mw,356.558
+btree_top,setup_slack_ns,0.008029
 btree_top,synth_cells,15630
 btree_top,timed_endpoints,53895
-btree_top,wire_length_um,1.72003e+06
+btree_top,wire_length_um,1.72199e+06
