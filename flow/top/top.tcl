@@ -1367,82 +1367,106 @@ proc pad_hold_ends {margin setup_margin masters} {
     foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [$end pin]
     }
-    set block [ord::get_db_block]
-    set added {}
-    set nets {}
+    set ::hold_pads {}
+    set ::hold_pad_nets {}
+    set settled {}
+    set swaps 0
     foreach pin [lsort -unique $ends] {
         if {[$pin is_top_level_port]} {
             continue
         }
-        set swapped {}
-        for {set index 0} {$index < 4 && [get_property $pin slack_min] < $margin} {incr index} {
-            # the places: the end, then the cell inputs on its shortest path back to the start
-            set places [list $pin]
-            set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
-            foreach point [lreverse [get_property $path points]] {
-                set place [get_property $point pin]
-                if {$place ne $pin && ![$place is_top_level_port] && [get_property $place direction] eq "input"} {
-                    lappend places $place
-                }
+        incr swaps [pad_hold_end $pin $margin $setup_margin $masters 1]
+        lappend settled $pin [get_property $pin slack_min]
+    }
+    # a swap on a cell that several ends share can take hold from an end padded before it (review E3): such an end
+    # is padded again, with pads only, so that no later swap reaches back once more
+    if {$swaps} {
+        foreach {pin before} $settled {
+            set now [get_property $pin slack_min]
+            if {$now < $margin && $now < $before - 0.05} {
+                puts [format "hold pad: %s fell from %.1f to %.1f ps after a later swap" [get_full_name $pin] $before $now]
+                pad_hold_end $pin $margin $setup_margin $masters 0
             }
-            set before [get_property $pin slack_min]
-            # a pad off the end's longest path leaves its setup as it was, short of the margin or not
-            set setup_floor [expr {min($setup_margin, [get_property $pin slack_max] - 1.0)}]
-            set kept ""
-            foreach place $places {
-                set driven [[[sta::sta_to_db_pin $place] getNet] getName]
-                foreach master $masters {
-                    # the router appends a number to the names given; a held net takes no buffer
-                    if {[catch {get_full_name [insert_buffer -load_pins $place -buffer_cell $master \
-                        -buffer_name hold_pad_[llength $added] -net_name hold_pad_[llength $added]_net]} buffer]} {
-                        puts "hold pad: no buffer at [get_full_name $place]: $buffer"
-                        break
-                    }
-                    set inst [$block findInst $buffer]
-                    if {$inst eq "NULL"} {
-                        error "hold pad: no instance $buffer after the insertion"
-                    }
-                    if {[get_property $place slack_max] >= $setup_margin && [get_property $pin slack_max] >= $setup_floor
-                        && [get_property $pin slack_min] > $before} {
-                        set kept $inst
-                        break
-                    }
-                    remove_buffers $buffer
-                }
-                if {$kept ne ""} {
-                    break
-                }
-            }
-            # where no pad fits, the cells of the path take their fastest flavour, which narrows the gap between the
-            # path's slow and fast delays, and the pads are tried once more: on t24 that turned the repair's RVT hold
-            # buffers on rdma_req_ready and rdma_rsp_data[0] into SLVT ones, and both ends then took a pad
-            if {$kept eq "" && ![llength $swapped]} {
-                # the flavours share a footprint and pins, so the swapped cells keep their places and wires
-                set unswapped_hold [get_property $pin slack_min]
-                set swapped [fastest_flavour [lrange $places 1 end]]
-                if {[llength $swapped]} {
-                    incr index -1
-                    puts [format "hold pad: %s, %d cells of its shortest path in SLVT, hold %.1f ps, setup %.1f ps" \
-                        [get_full_name $pin] [expr {[llength $swapped] / 2}] [get_property $pin slack_min] [get_property $pin slack_max]]
-                    continue
-                }
-            }
-            if {$kept eq ""} {
-                if {[llength $swapped] && [get_property $pin slack_min] < $unswapped_hold} {
-                    foreach {inst old} $swapped {
-                        $inst swapMaster [[ord::get_db] findMaster $old]
-                    }
-                }
-                puts [format "hold pad: %s left at %.1f ps, no pad on its shortest path keeps its setup margin" \
-                    [get_full_name $pin] [get_property $pin slack_min]]
-                break
-            }
-            puts [format "hold pad: %s on %s for %s, hold %.1f ps, setup %.1f ps" [[$kept getMaster] getName] \
-                [get_full_name $place] [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
-            lappend added $kept
-            lappend nets $driven [[[$kept findITerm Y] getNet] getName]
         }
     }
-    puts [format "hold pad: %d buffers on %d short hold ends" [llength $added] [llength [lsort -unique $ends]]]
-    return [list $added [lsort -unique $nets]]
+    puts [format "hold pad: %d buffers on %d short hold ends" [llength $::hold_pads] [llength [lsort -unique $ends]]]
+    return [list $::hold_pads [lsort -unique $::hold_pad_nets]]
+}
+
+# one end padded up to four times, each pad at the first place on its shortest path that keeps the setup margin;
+# with swap set, the path's cells may take their SLVT flavour once where no pad fits. The pads and their nets go
+# to ::hold_pads and ::hold_pad_nets. Returns 1 where swapped cells stay, else 0.
+proc pad_hold_end {pin margin setup_margin masters swap} {
+    set block [ord::get_db_block]
+    set swapped {}
+    for {set index 0} {$index < 4 && [get_property $pin slack_min] < $margin} {incr index} {
+        # the places: the end, then the cell inputs on its shortest path back to the start
+        set places [list $pin]
+        set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+        foreach point [lreverse [get_property $path points]] {
+            set place [get_property $point pin]
+            if {$place ne $pin && ![$place is_top_level_port] && [get_property $place direction] eq "input"} {
+                lappend places $place
+            }
+        }
+        set before [get_property $pin slack_min]
+        # a pad off the end's longest path leaves its setup as it was, short of the margin or not
+        set setup_floor [expr {min($setup_margin, [get_property $pin slack_max] - 1.0)}]
+        set kept ""
+        foreach place $places {
+            set driven [[[sta::sta_to_db_pin $place] getNet] getName]
+            foreach master $masters {
+                # the router appends a number to the names given; a held net takes no buffer
+                set name hold_pad_[llength $::hold_pads]
+                if {[catch {get_full_name [insert_buffer -load_pins $place -buffer_cell $master \
+                    -buffer_name $name -net_name ${name}_net]} buffer]} {
+                    puts "hold pad: no buffer at [get_full_name $place]: $buffer"
+                    break
+                }
+                set inst [$block findInst $buffer]
+                if {$inst eq "NULL"} {
+                    error "hold pad: no instance $buffer after the insertion"
+                }
+                if {[get_property $place slack_max] >= $setup_margin && [get_property $pin slack_max] >= $setup_floor
+                    && [get_property $pin slack_min] > $before} {
+                    set kept $inst
+                    break
+                }
+                remove_buffers $buffer
+            }
+            if {$kept ne ""} {
+                break
+            }
+        }
+        # where no pad fits, the cells of the path take their fastest flavour, which narrows the gap between the
+        # path's slow and fast delays, and the pads are tried once more: on t24 that turned the repair's RVT hold
+        # buffers on rdma_req_ready and rdma_rsp_data[0] into SLVT ones, and both ends then took a pad
+        if {$kept eq "" && $swap && ![llength $swapped]} {
+            # the flavours share a footprint and pins, so the swapped cells keep their places and wires
+            set unswapped_hold [get_property $pin slack_min]
+            set swapped [fastest_flavour [lrange $places 1 end]]
+            if {[llength $swapped]} {
+                incr index -1
+                puts [format "hold pad: %s, %d cells of its shortest path in SLVT, hold %.1f ps, setup %.1f ps" \
+                    [get_full_name $pin] [expr {[llength $swapped] / 2}] [get_property $pin slack_min] [get_property $pin slack_max]]
+                continue
+            }
+        }
+        if {$kept eq ""} {
+            if {[llength $swapped] && [get_property $pin slack_min] < $unswapped_hold} {
+                foreach {inst old} $swapped {
+                    $inst swapMaster [[ord::get_db] findMaster $old]
+                }
+                set swapped {}
+            }
+            puts [format "hold pad: %s left at %.1f ps, no pad on its shortest path keeps its setup margin" \
+                [get_full_name $pin] [get_property $pin slack_min]]
+            break
+        }
+        puts [format "hold pad: %s on %s for %s, hold %.1f ps, setup %.1f ps" [[$kept getMaster] getName] \
+            [get_full_name $place] [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+        lappend ::hold_pads $kept
+        lappend ::hold_pad_nets $driven [[[$kept findITerm Y] getNet] getName]
+    }
+    return [expr {[llength $swapped] > 0}]
 }
