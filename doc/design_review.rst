@@ -1232,3 +1232,12 @@ check on the flow's extraction passes. ``make clock-correlation`` puts the cause
 extraction reads up to 18% more capacitance on some of the tree builder's nets, and 13 of the top's 27 clock groups,
 the read arbiter's among them, come 13.6 to 31.0 ps later against the partitions than the flow balanced them
 (``runs/top_closure.rst``). Both stay listed.
+
+The pad step now pads again, with pads only, any end whose hold a later SLVT swap took below the margin (E3, commit
+cb29faf); rebuilt from that commit, the top's ``9_eco.def`` is identical to release 1.2's, so no end had fallen. The
+crossing margins in ``capture`` (E9) were read with the timer on release 1.2's top and sign-off's parasitics of it,
+the 88 ``fab_clk`` registers of ``func`` against the other 5,855: the worst hold is +60.3 ps at FF from the core
+into the fab side (a scan path into ``u_fab_reset_sync``; +71.7 ps on ``access_read_data`` into ``ahb_hrdata``) and
++66.3 ps from the fab side into the core (``access_write_data`` into ``root_address``), +70.1 and +133.3 ps at TT;
+setup leaves over 8.7 ns of the 10 ns test period. E1, E4 and E6 stay open.
+

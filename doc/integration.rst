@@ -654,11 +654,11 @@ the project's own figures stay open, and stand in ``signoff/pending``:
 
 These limits of the delivered views and layout are known:
 
-* The ECO's pad step judges an SLVT swap on the end that it pads alone, so a swap on
-  a cell that several ends share can take hold from an end padded before it. On
-  release 1.2 the ends that share the swapped cells came later in its order, and
-  sign-off's hold passes on all of them.
-
+* The ECO's pad step judges an SLVT swap on the end that it pads, and from commit
+  cb29faf pads again, without a swap, any end padded before whose hold the swap took
+  below the margin. On release 1.2's layout no end fell (the top rebuilt from cb29faf
+  gives the same ``9_eco.def``); an end that the second padding cannot mend stays as
+  it is, and only sign-off's hold check would show it.
 * The router writes the nets under the wide clock rule (the trunk, the branches and
   the ``scan_clk`` route) and the widened column broadcasts at the layer's least
   width. Their timing and slew figures stand on minimum-width wire.
