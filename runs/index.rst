@@ -52,14 +52,16 @@ t25    --         tree builder's nets at double width      sign-off  +1.7       
 t26    --         one balance round on sign-off's SPEF     balance   --         --        --        --    read arbiter unmoved
 rec    a5a9607    whole --record, partition                sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
 rec    a5a9607    whole --record, top                      sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
+rel    b33d379    release 1.3, partition, --release        sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
+rel    b33d379    release 1.3, top, --release              sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
 commit, but for t14, t15, t20 to t23, t25 and t26, which were not taken (``top_closure.rst``). Overflow: t7's global routing left 231
 gcell edges over the router's reduced capacity, all with free tracks. Records: ``engine_closure.rst`` (e1 to e9),
-``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t24 and the releases), ``function.rst`` (bench,
+``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t26 and the releases), ``function.rst`` (bench,
 coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release 1.0), ``views.rst`` (the
 hand-off views and their read-back), ``power.rst`` (power and the IR sum, t7 and release 1.0). ``signoff.csv`` holds
 the figures of whole sign-offs of both levels with ``--record`` (rows ``rec``), run on a clean checkout of commit
 a5a9607, whose build repeats release 1.2's layouts (identical DEFs at both levels);
-``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of release 1.2's runs with ``--release``.
+``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of release 1.3's run with ``--release``.

@@ -504,3 +504,31 @@ lie within half a stage (17 ps) of the aim, so such a round alone does not mend 
 run. What remains is a finer step than a whole stage for the read arbiter's feeder, pads placed on sign-off's own
 parasitics, or trees without long nets over the logic; none is done. Flat timing on sign-off's extraction stays
 open in ``signoff/pending``.
+
+Release 1.3 (commit b33d379)
+----------------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout of commit b33d379 rebuilt both levels from the
+committed files in 8,641 s, the partition's DEFs and the top's ``9_eco.def`` identical to release 1.2's. It differs
+from release 1.2 in the project's own checks (flat timing on sign-off's extraction, commit edaa281) and in
+``runs/signoff.csv``, which whole sign-offs with ``--record`` of both levels had written on a clean build of commit
+a5a9607 with the same layouts (both SIGNOFF PASS; ``signoff run`` takes ``--record`` and ``--release`` only in
+separate runs). In this one run both levels gave SIGNOFF PASS with the release bars, the record check included
+(``runs/signoff_btree_engine.txt``, ``runs/signoff_btree_top.txt``):
+
+============  ==================================================================================================
+level         result
+============  ==================================================================================================
+partition     SIGNOFF PASS, 28 checks: setup +75.5 ps, hold +10.7 ps, IR 0.80% VDD and 0.53% VSS, DRC on the
+              deck's sample of 51 of 252 windows
+top           SIGNOFF PASS, 29 checks: setup +8.0 ps (func SS), hold +5.8 ps (FF, shift and capture), IR 1.40% VDD
+              and 1.42% VSS, DRC on the deck's sample of 585 of 2,925 windows, LVS, clocks (port skew 31.2 ps at
+              SS against 58.8 ps), electrical, levels, record
+============  ==================================================================================================
+
+The own checks then passed for removed cells (0 at every stage of both levels), the SLVT share (10.7% at most),
+scan shift (4 chains in the partition, 34 at the top's pins), the reset X check, the partition's clock tree and
+utilization, and flat timing on the flow's extraction; they missed the block clock (skew 75.2 ps, insertion
+691.9 ps at SS) and flat timing on sign-off's extraction (setup -0.6 ps, hold -6.9 ps at FF), both listed in
+``signoff/pending``, so ``make signoff`` ended with an error after both sign-offs had passed. Commit cb29faf, after
+the release, changes the ECO's pad step (review E3); the top rebuilt from it gives the same ``9_eco.def``.
