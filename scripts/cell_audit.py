@@ -129,8 +129,8 @@ def main():
         if re.match(r"^(DFF|SDF|ICG)", cell) and not cell.endswith("_R"):
             failures.append(f"flop or clock gate off the base Vt {cell}: {number}")
     for cell, number in sorted(clock_cells.items()):
-        if not cell.endswith("_R"):
-            failures.append(f"clock tree cell off the base Vt {cell}: {number}")
+        if not cell.endswith(("_R", "_L")):
+            failures.append(f"clock tree cell off RVT and LVT {cell}: {number}")
     if share > SLVT_LIMIT:
         failures.append(f"SLVT share {share:.1f}% over {SLVT_LIMIT:.0f}%")
     for failure in failures:

@@ -91,9 +91,43 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-# the hold buffers crowd some setup paths, which get a second pass
+
+# each memory's own clock buffer takes the size whose arrival at the memory's pin comes nearest the flops' mean
+# arrival, since a memory is read and written by flops all over the partition
+proc mean_flop_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+set aim [mean_flop_arrival]
+foreach {pin root} $memory_clocks {
+    set memory [[$pin getInst] getName]
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set best ""
+    set best_error 1e30
+    foreach master $clock_buffers {
+        replace_cell [get_cells [$buffer getName]] [get_lib_cells */$master]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
+        if {abs($arrival - $aim) < $best_error} {
+            set best $master
+            set best_error [expr {abs($arrival - $aim)}]
+            set best_arrival $arrival
+        }
+    }
+    replace_cell [get_cells [$buffer getName]] [get_lib_cells */$best]
+    puts [format "cts: %s clocked at %.1f ps through %s, flops' mean %.1f ps" $memory $best_arrival $best $aim]
+}
+detailed_placement
+estimate_parasitics -placement
+# hold is padded on the wires of global routing and again on the routed, extracted partition (route and ECO
+# stages): padded here on placement estimates, 3,543 of the final 7,160 hold buffers had been needed (e7)
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement

@@ -36,11 +36,14 @@ set scan_flops {
 set place_density 0.62
 
 # clock tree
-# the base Vt, with the strongest sizes too: the tree then needs fewer levels, and the latest register came 36 ps
-# earlier at the clock tree stage (331 against 367 ps at SS)
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_root_buffer BUFx24_ASAP7_75t_R
+# LVT, with the strongest sizes: the tree then needs fewer levels, and each stage is quicker than in RVT, so the
+# derates take less on every path (the latest register at 273.6 ps at SS against 338.2 ps in RVT)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+# the tree builder may copy a clock gate and place each copy beside the registers it feeds, so that the gates stand
+# deep in one balanced tree and paths between gate groups share most of it
+set clock_gate_copies 1
 # flat timing across the levels reads hold in the partition 4 to 6 ps worse than alone
 set hold_margin 5
 # an input register at the slow corner needs up to 40 ps of hold padding, since its 30 ps budget counts from the
