@@ -20,7 +20,7 @@ proc rebalance_clocks {stage_master stage_delay round} {
         lappend slews [get_property $pin slew_max_rise]
     }
     lassign [partition_clock_latency [expr {[tcl::mathop::+ {*}$slews] / 8.0}]] inside_min inside_max
-    set inside [expr {($inside_min + $inside_max) / 2.0}]
+    set inside [expr {$::clock_view_derate * ($inside_min + $inside_max) / 2.0}]
 
     # feeders, clock gates and the fab_clk tree's top load, behind the delay stages in front of it
     set loads {}
@@ -62,6 +62,7 @@ proc rebalance_clocks {stage_master stage_delay round} {
     # clock gates that come later even without their delay stages stay late: raising the aim to them put the
     # whole block 70 to 100 ps later (t3, t5), and every port path pays a tenth of the latency in derates
     set target [expr {$mean + $inside}]
+    set fab_target [expr {$target - [fab_test_offset]}]
     puts [format "clock rebalance %d: mean partition pin %.1f ps, partitions' own latency %.1f ps, top registers aimed at %.1f ps" \
         $round $mean $inside $target]
 
@@ -82,7 +83,8 @@ proc rebalance_clocks {stage_master stage_delay round} {
         puts [format "clock rebalance %d: u_engine%d pin at %.1f ps, %+d stages" $round $engine $arrival $stages]
     }
     foreach {inst pin count early late stages} $groups {
-        set change [expr {int(round(($target - ($early + $late) / 2.0) / $stage_delay))}]
+        set aim [expr {$inst eq [$fab_load getInst] ? $fab_target : $target}]
+        set change [expr {int(round(($aim - ($early + $late) / 2.0) / $stage_delay))}]
         # a group still late with all but its first stage gone has its remaining stages in the feeder's cell, but
         # for a stage at the end of a long run, whose larger input would slow the run's edge further (0.321 ns
         # against 0.32 in t11)

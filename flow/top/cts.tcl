@@ -56,9 +56,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $build/reports/7_cts.skew.rpt
 
-# timing with the tree, and the port budgets taken against its mean arrival
+# timing with the tree, and the port budgets taken against its mean arrival; hold is padded on the wires of
+# global routing and on the routed top, where the ECO pads every mode afresh and trims what its ends do not need
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -179,6 +179,7 @@ detailed_route -output_drc $build/reports/9_eco_$mode.drc.rpt -droute_end_iter $
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 global_route -start_incremental
 set trimmed [trim_hold_buffers $eco_hold_margin $eco_setup_margin]
+lappend trimmed {*}[trim_hold_surplus $eco_hold_margin $hold_trim_reserve]
 lassign [pad_hold_ends $eco_hold_margin $pad_setup_margin $hold_pad_cells] padded pad_nets
 if {[llength $trimmed] || [llength $padded]} {
     foreach inst [$block getInsts] {

@@ -69,7 +69,8 @@ foreach column {0 1 2 3} {
 # pins
 # transport pins in the middle of the north edge, responses west of core_clk and requests east of it; the
 # queue manager in the middle of the south edge; AHB-Lite and its clock and reset at the south end of the west
-# edge, test and the core reset at the south end of the east edge; every bus in ascending order
+# edge, test and the core reset at the south end of the east edge, but scan_clk at its north end, level with the
+# middle of the north strip, whence it runs west along the strip to the core_clk mux; every bus in ascending order
 set_routing_layers -signal $routing_layers
 set pitch [expr {$pin_pitch_tracks * 0.048}]
 set clock_x [expr {0.012 + 0.048 * round(($width / 2 - 0.012) / 0.048)}]
@@ -83,7 +84,7 @@ set response [get_ports {rdma_rsp_*}]
 set request [get_ports {rdma_req_* rdma_up}]
 set lookup [get_ports {qm_*}]
 set bus [get_ports {ahb_* fab_clk fab_rst_n}]
-set test [get_ports {core_rst_n scan_clk scan_en test_mode scan_in* scan_out*}]
+set test [get_ports {core_rst_n scan_en test_mode scan_in* scan_out*}]
 
 set_io_pin_constraint -pin_names $response \
     -region [format "top:%.3f-%.3f" [expr {$clock_x - 1.0 - [span $response $pitch]}] [expr {$clock_x - 1.0}]]
@@ -93,6 +94,8 @@ set_io_pin_constraint -pin_names $lookup \
     -region [format "bottom:%.3f-%.3f" [expr {($width - [span $lookup $pitch]) / 2}] [expr {($width + [span $lookup $pitch]) / 2}]]
 set_io_pin_constraint -pin_names $bus -region [format "left:%.3f-%.3f" 2.0 [expr {2.0 + [span $bus $pitch]}]]
 set_io_pin_constraint -pin_names $test -region [format "right:%.3f-%.3f" 2.0 [expr {2.0 + [span $test $pitch]}]]
+set scan_clock_y [expr {$height - $north_height / 2.0}]
+set_io_pin_constraint -pin_names [get_ports scan_clk] -region [format "right:%.3f-%.3f" [expr {$scan_clock_y - 1.0}] [expr {$scan_clock_y + 1.0}]]
 foreach group {rdma_rsp_data* rdma_rsp_tag* rdma_req_data* qm_req_data* qm_cpl_data* ahb_haddr* ahb_hwdata* ahb_hrdata* scan_in* scan_out*} {
     set_io_pin_constraint -pin_names [get_ports $group] -group -order
 }

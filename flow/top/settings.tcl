@@ -50,23 +50,29 @@ set column_driver_rows 40
 
 # clock tree
 # trunk, branch, pin and drop buffers are placed by script and the tree builder works below the taps; the
-# trunk runs on M7 under a rule of double width and spacing, and is timed as such
+# trunk runs on M7 under a rule of double width and spacing, and is timed as such. Clock buffers are LVT: in RVT
+# the run from the pin to the partitions' pins took about 340 ps at SS (t24), in LVT 275 ps (t27)
 set clock_trunk_cells {
-    trunk BUFx24_ASAP7_75t_R branch BUFx24_ASAP7_75t_R pin BUFx24_ASAP7_75t_R drop BUFx24_ASAP7_75t_R
-    feeder BUFx16f_ASAP7_75t_R tap BUFx12_ASAP7_75t_R
+    trunk BUFx24_ASAP7_75t_L branch BUFx24_ASAP7_75t_L pin BUFx24_ASAP7_75t_L drop BUFx24_ASAP7_75t_L
+    feeder BUFx16f_ASAP7_75t_L tap BUFx12_ASAP7_75t_L
 }
 # the runs from the gates' feeders to the clock gates: the longest wire between two of their stages, and the distance
 # within which gates share a run, in microns (flow/top/top.tcl, build_gate_runs). A run shorter than the step gets no
 # stage, as those to response router columns 0, 1 and 3 along the north strip (17 to 53 um in t24)
 set clock_run_step 120
 set clock_run_cluster 30
-set clock_delay_cell BUFx4_ASAP7_75t_R
-# delay of one such stage at the slow corner, as the tree's first timing read it
-set clock_stage_delay 34
+set clock_delay_cell BUFx4_ASAP7_75t_L
+# delay of one such stage at the slow corner, as the tree's first timing read it (25.9 ps in t27)
+set clock_stage_delay 27
+# the timer reads the top's arrivals under the constraints' late cell derate, and the partition's latency from its
+# view's tables without it: the aim takes the view's latency under the same derate, else the top's registers come
+# about a twentieth of the partition's latency (12 ps) before the partitions' registers (block skew 51.1 ps in
+# t28, 43.1 ps with the derate in t29)
+set clock_view_derate 1.05
 set clock_gate_cell ICGx2_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # the buffer at each clock port, ahead of the clock muxes
-set clock_port_buffer BUFx12f_ASAP7_75t_R
+set clock_port_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M7
 set clock_max_skew 25
 # no tree is built to end later than it can to spare hold buffers: the tree builder had built trees up to 152 ps
@@ -83,6 +89,8 @@ set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
 # better in the flow (make port-correlation, runs/top_closure.rst)
 set pad_setup_margin 10
+# what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
+set hold_trim_reserve 3
 set hold_buffer_percent 40
 
 # routing

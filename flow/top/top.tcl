@@ -1033,7 +1033,7 @@ proc balance_taps {balanced stage_master pin_stage_delay} {
     set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / 8.0}]
     set slew [expr {[tcl::mathop::+ {*}$pin_slews] / 8.0}]
     lassign [partition_clock_latency $slew] inside_min inside_max
-    set target [expr {$pin_mean + ($inside_min + $inside_max) / 2.0}]
+    set target [expr {$pin_mean + $::clock_view_derate * ($inside_min + $inside_max) / 2.0}]
     puts [format "clock balance: partition pins %.1f to %.1f ps (slew %.1f ps), inside %.1f to %.1f ps; top registers aimed at %.1f ps" \
         [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $slew $inside_min $inside_max $target]
 
@@ -1091,9 +1091,44 @@ proc balance_taps {balanced stage_master pin_stage_delay} {
     return $target
 }
 
+# how much later the fab_clk registers must come in func than the core_clk registers' aim, so that the two
+# trees meet in the test modes, where both run from scan_clk: scan_clk reaches the fab_clk mux later than the
+# core_clk mux by more than fab_clk reaches its own mux against core_clk, and that difference comes off
+proc fab_test_offset {} {
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    foreach {leg mux} {core u_core_clock_mux.u_mux fab u_fab_clock_mux.u_mux} {
+        foreach iterm [[$block findInst $mux] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set arrival [get_property [get_pins $mux/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
+                continue
+            }
+            set kind [expr {[string match clock_scan_* [[$iterm getNet] getName]] ? "scan" : "own"}]
+            if {[dict exists $arrivals $leg,$kind]} {
+                error "fab_test_offset: two $kind clock inputs on $mux"
+            }
+            dict set arrivals $leg,$kind $arrival
+        }
+    }
+    foreach key {core,scan core,own fab,scan fab,own} {
+        if {![dict exists $arrivals $key]} {
+            error "fab_test_offset: no arrival for $key"
+        }
+    }
+    set scan [expr {[dict get $arrivals fab,scan] - [dict get $arrivals core,scan]}]
+    set own [expr {[dict get $arrivals fab,own] - [dict get $arrivals core,own]}]
+    puts [format "clock balance: scan_clk reaches the fab_clk mux %.1f ps after the core_clk mux, fab_clk its mux %.1f ps after core_clk" $scan $own]
+    return [expr {$scan - $own}]
+}
+
 # in the test modes both trees run from scan_clk, so the fab_clk tree is delayed to the core_clk registers'
-# time; the paths between the domains then need no hold buffers in capture and shift
+# time, less what scan_clk's run to its mux adds; the paths between the domains then need no hold buffers in
+# capture and shift
 proc balance_fab_tree {target stage_master stage_delay} {
+    set target [expr {$target - [fab_test_offset]}]
     set block [ord::get_db_block]
     set root_net [[[$block findInst u_fab_clock_mux.u_mux] findITerm Y] getNet]
     set loads {}
@@ -1167,11 +1202,13 @@ proc hold_clock_cells {} {
     puts "clock cells held: $held"
 }
 
-# scan_clk enters at the south-east corner and reaches both clock muxes, at the north edge's middle and the
-# south-west corner; the repairs had strung weak buffers along it, 0.25 ns at FF, and the timer credits no common
-# path to a port's reference register, so a tenth of that run came off every test-mode hold window (t7). It now
-# runs through placed stages of the trunk's cell, five to each mux, west along the south strip to the middle
-# channel, where it splits north and west, so that both trees start within 8 ps of each other at FF (t8)
+# scan_clk enters at the north end of the east edge and reaches both clock muxes, at the north edge's middle and
+# the south-west corner; the repairs had strung weak buffers along it, 0.25 ns at FF, and the timer credits no
+# common path to a port's reference register, so a tenth of that run came off every test-mode hold window (t7). It
+# runs through placed stages of the trunk's cell west along the north strip to the core_clk mux, three stages, and
+# on from there down the middle channel and west along the south strip to the fab_clk mux, four more; entered at
+# the south end of the east edge and split in the south strip, five stages to each mux, its run made the test
+# modes' core_clk tree 210 ps later than func's at FF, and input ports took twice the hold padding in shift (t24)
 proc build_scan_clock {master} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm scan_clk] getNet]
@@ -1215,37 +1252,35 @@ proc build_scan_clock {master} {
     set middle_x [expr {([$west xMax] + [$east xMin]) / 2.0 / [$block getDefUnits]}]
     set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
     set pin_x [expr {[microns [$pin_box xMin]] - 4.0}]
+    set pin_y [expr {[microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
     set strip_y [expr {[dict get $rows south_bottom] / 2.0}]
     set drop_y [expr {([dict get $rows south_top] + [dict get $rows north_bottom]) / 2.0 + 0.5}]
-    set north_y [expr {[dict get $rows north_top] + 4.0}]
     set fab_box [[$block findInst u_fab_clock_mux.u_mux] getBBox]
     set fab_x [expr {[microns [$fab_box xMax]] + 4.0}]
 
     foreach iterm [dict values $targets] {
         $iterm disconnect
     }
-    set entry [clock_cell $master clock_scan_entry $pin_x $strip_y]
+    set entry [clock_cell $master clock_scan_entry $pin_x $pin_y]
     [$entry findITerm A] connect $port_net
-    set run [clock_cell $master clock_scan_run [expr {($pin_x + $middle_x) / 2.0}] $strip_y]
+    set run [clock_cell $master clock_scan_run [expr {($pin_x + $middle_x) / 2.0}] $pin_y]
     [$run findITerm A] connect [clock_net $entry clock_scan_entry]
-    set split [clock_cell $master clock_scan_split [expr {$middle_x - 2.0}] $strip_y]
+    set split [clock_cell $master clock_scan_split [expr {$middle_x - 2.0}] $pin_y]
     [$split findITerm A] connect [clock_net $run clock_scan_run]
     set split_net [clock_net $split clock_scan_split]
     set nets [list $port_net [[$entry findITerm Y] getNet] [[$run findITerm Y] getNet] $split_net]
-    foreach {leg places target} [list \
-        core [list [list [expr {$middle_x - 2.0}] $drop_y] [list [expr {$middle_x - 2.0}] $north_y]] [dict get $targets core] \
-        fab [list [list [expr {($middle_x + $fab_x) / 2.0}] $strip_y] [list $fab_x $strip_y]] [dict get $targets fab]] {
-        set net $split_net
-        set index 0
-        foreach place $places {
-            set stage [clock_cell $master clock_scan_${leg}_$index {*}$place]
-            [$stage findITerm A] connect $net
-            set net [clock_net $stage clock_scan_${leg}_$index]
-            lappend nets $net
-            incr index
-        }
-        $target connect $net
+    [dict get $targets core] connect $split_net
+    set net $split_net
+    set index 0
+    foreach place [list [list [expr {$middle_x - 2.0}] $drop_y] [list [expr {$middle_x - 2.0}] $strip_y] \
+            [list [expr {($middle_x + $fab_x) / 2.0}] $strip_y] [list $fab_x $strip_y]] {
+        set stage [clock_cell $master clock_scan_fab_$index {*}$place]
+        [$stage findITerm A] connect $net
+        set net [clock_net $stage clock_scan_fab_$index]
+        lappend nets $net
+        incr index
     }
+    [dict get $targets fab] connect $net
 
     # the buffers left without loads, from the muxes back
     set removed 0
@@ -1311,6 +1346,71 @@ proc trim_hold_buffers {margin setup_margin} {
         }
     }
     puts [format "hold trim: %d buffers taken off %d failing setup ends" $removed [llength [lsort -unique $ends]]]
+    return [lsort -unique $nets]
+}
+
+# hold buffers that the routed top does not need: the round pads hold while the wires that it cut are unrouted and
+# read as bare pins, so on the routed top its chains stand longer than their ends need (t28: 7,035 buffers where
+# 3,974 whole ones reached the margin). Hold buffers that drive one another form a group; every path through a
+# group passes some of its buffers, so taking off buffers whose fast-corner delays sum to less than the group's
+# worst hold slack over every mode and corner, less the margin and a reserve for the merged nets' new wires,
+# leaves each of those paths at the margin or above, but for a path through two groups, which can lose both
+# budgets: the pad step that follows pads such ends again (t30: 3,172 buffers off, then 163 pads on 122 ends).
+# Returns the nets that were merged.
+proc trim_hold_surplus {margin reserve} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    set group_of [dict create]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+            && ![$inst isDoNotTouch] && ![llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+            lappend buffers $inst
+        }
+    }
+    # a buffer driven by another hold buffer joins that buffer's group
+    foreach inst $buffers {
+        set root $inst
+        while 1 {
+            set driver [[[$root findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set up [$driver getInst]
+            if {$up ni $buffers} {
+                break
+            }
+            set root $up
+        }
+        dict lappend groups [$root getName] $inst
+    }
+    set names {}
+    set nets {}
+    dict for {root members} $groups {
+        set worst 1e30
+        set delays {}
+        foreach inst $members {
+            set output [get_pins [$inst getName]/Y]
+            set input [get_pins [$inst getName]/A]
+            set worst [expr {min($worst, [get_property $output slack_min])}]
+            lappend delays [list [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}] $inst]
+        }
+        set budget [expr {$worst - $margin - $reserve}]
+        foreach pair [lsort -real -index 0 $delays] {
+            lassign $pair delay inst
+            if {$delay > $budget} {
+                break
+            }
+            set budget [expr {$budget - $delay}]
+            lappend names [$inst getName]
+            lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts [format "hold trim: %d of %d hold buffers in %d groups taken off" [llength $names] [llength $buffers] [dict size $groups]]
     return [lsort -unique $nets]
 }
 
