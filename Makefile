@@ -234,6 +234,7 @@ expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -4; \
 test-checks: $(CELL_DIR)/dont_use.txt
 	@$(call expect_fail,python3 scripts/cell_audit.py --cells $(CELL_DIR) tests/cases/cell_audit_removed.v,FAIL removed cell DHLx1_ASAP7_75t_R)
 	@$(call expect_fail,python3 scripts/cell_audit.py --cells $(CELL_DIR) tests/cases/cell_audit_slvt.def,FAIL SLVT share 50.0%)
+	@$(call expect_fail,python3 scripts/cell_audit.py --cells $(CELL_DIR) tests/cases/cell_audit_clock.def,FAIL clock tree cell off RVT and LVT BUFx4_ASAP7_75t_SL)
 	@$(call expect_fail,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
 		--settings tests/cases/floorplan_bad.settings.json --lefs $(CELL_LEFS) $(MACRO_LEFS),FAIL u_context_store.u_ctx_ram.u_mem in orientation E)
 

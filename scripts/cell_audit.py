@@ -65,7 +65,7 @@ def def_counts(path):
                 break
             if inside and words[0] == "-":
                 counts[words[2]] = counts.get(words[2], 0) + 1
-                if words[1].startswith(("clkbuf", "clkload", "clkinv")):
+                if words[1].startswith(("clkbuf", "clkload", "clkinv", "clock_")):
                     clock_cells[words[2]] = clock_cells.get(words[2], 0) + 1
     if declared is None:
         raise ValueError("no COMPONENTS section")
