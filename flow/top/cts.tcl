@@ -56,8 +56,8 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $build/reports/7_cts.skew.rpt
 
-# timing with the tree, and the port budgets taken against its mean arrival; hold is padded on the wires of
-# global routing and on the routed top, where the ECO pads every mode afresh and trims what its ends do not need
+# timing with the tree, and the port budgets taken against its mean arrival; functional hold gets no round of its
+# own here, since the ECO takes every hold buffer out and pads all modes afresh on the routed top
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement

@@ -89,6 +89,9 @@ set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
 # better in the flow (make port-correlation, runs/top_closure.rst)
 set pad_setup_margin 10
+# the AHB-Lite inputs into the fab_clk registers read up to 24.6 ps worse in shift at FF on sign-off's parasitics
+# than on the flow's (make port-correlation, t31), against 1 to 8 ps on the other inputs, so they are padded further
+set fab_input_hold_margin 30
 # what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
 set hold_trim_reserve 3
 set hold_buffer_percent 40

@@ -1462,13 +1462,16 @@ proc fastest_flavour {pins} {
 # rdma_rsp_valid in the response router kept 21.5 ps of setup at their pins, too little for a pad, but 84.9 ps at
 # an input two cells back that only their shortest paths pass.
 # Returns the new buffers and the nets whose pins changed.
-proc pad_hold_ends {margin setup_margin masters} {
+proc pad_hold_ends {margin setup_margin masters {from {}}} {
     set ends {}
-    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set starts [expr {[llength $from] ? [list -from $from] : {}}]
+    foreach end [find_timing_paths {*}$starts -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [$end pin]
     }
-    set ::hold_pads {}
-    set ::hold_pad_nets {}
+    if {![info exists ::hold_pads]} {
+        set ::hold_pads {}
+        set ::hold_pad_nets {}
+    }
     set settled {}
     set swaps 0
     foreach pin [lsort -unique $ends] {
@@ -1489,7 +1492,7 @@ proc pad_hold_ends {margin setup_margin masters} {
             }
         }
     }
-    puts [format "hold pad: %d buffers on %d short hold ends" [llength $::hold_pads] [llength [lsort -unique $ends]]]
+    puts [format "hold pad: %d ends short of %.1f ps, %d buffers in all" [llength [lsort -unique $ends]] $margin [llength $::hold_pads]]
     return [list $::hold_pads [lsort -unique $::hold_pad_nets]]
 }
 
