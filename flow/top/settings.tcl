@@ -67,7 +67,7 @@ set clock_stage_delay 27
 # the timer reads the top's arrivals under the constraints' late cell derate, and the partition's latency from its
 # view's tables without it: the aim takes the view's latency under the same derate, else the top's registers come
 # about a twentieth of the partition's latency (12 ps) before the partitions' registers (block skew 51.1 ps in
-# t28, 43.1 ps with the derate in t29)
+# t27, 43.1 ps with the derate in t29); the factor is the constraints' late cell derate, and the two must agree
 set clock_view_derate 1.05
 set clock_gate_cell ICGx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -89,9 +89,10 @@ set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
 # better in the flow (make port-correlation, runs/top_closure.rst)
 set pad_setup_margin 10
-# the AHB-Lite inputs into the fab_clk registers read up to 24.6 ps worse in shift at FF on sign-off's parasitics
-# than on the flow's (make port-correlation, t31), against 1 to 8 ps on the other inputs, so they are padded further
-set fab_input_hold_margin 30
+# hold into the fab_clk registers reads up to 24.6 ps worse in shift at FF on sign-off's parasitics than on the
+# flow's (the AHB-Lite inputs in make port-correlation, t31, against 1 to 8 ps on the other inputs), and the scan
+# link and reset input into its reset synchronizer missed by 6.6 ps at sign-off (t32), so its ends are padded further
+set fab_hold_margin 30
 # what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
 set hold_trim_reserve 3
 set hold_buffer_percent 40

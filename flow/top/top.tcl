@@ -1355,7 +1355,7 @@ proc trim_hold_buffers {margin setup_margin} {
 # group passes some of its buffers, so taking off buffers whose fast-corner delays sum to less than the group's
 # worst hold slack over every mode and corner, less the margin and a reserve for the merged nets' new wires,
 # leaves each of those paths at the margin or above, but for a path through two groups, which can lose both
-# budgets: the pad step that follows pads such ends again (t30: 3,172 buffers off, then 163 pads on 122 ends).
+# budgets: the pad step that follows pads such ends again (t30: 3,148 buffers off, then 163 pads on 122 ends).
 # Returns the nets that were merged.
 proc trim_hold_surplus {margin reserve} {
     set block [ord::get_db_block]
@@ -1410,7 +1410,14 @@ proc trim_hold_surplus {margin reserve} {
     if {[llength $names]} {
         remove_buffers {*}$names
     }
-    puts [format "hold trim: %d of %d hold buffers in %d groups taken off" [llength $names] [llength $buffers] [dict size $groups]]
+    set removed 0
+    foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    puts [format "hold trim: %d of %d hold buffers in %d groups taken off, %d of them named" $removed [llength $buffers] \
+        [dict size $groups] [llength $names]]
     return [lsort -unique $nets]
 }
 
@@ -1460,12 +1467,12 @@ proc fastest_flavour {pins} {
 # Where no pad at the end keeps that margin, the pad goes to a cell input further back on the end's shortest path,
 # from the end towards its start, where the longest paths through that input keep the margin: on t20 the ends of
 # rdma_rsp_valid in the response router kept 21.5 ps of setup at their pins, too little for a pad, but 84.9 ps at
-# an input two cells back that only their shortest paths pass.
-# Returns the new buffers and the nets whose pins changed.
-proc pad_hold_ends {margin setup_margin masters {from {}}} {
+# an input two cells back that only their shortest paths pass. Given pins, only the ends among them are padded.
+# Returns the new buffers and the nets whose pins changed, of this call and those before it.
+proc pad_hold_ends {margin setup_margin masters {to {}}} {
     set ends {}
-    set starts [expr {[llength $from] ? [list -from $from] : {}}]
-    foreach end [find_timing_paths {*}$starts -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set reach [expr {[llength $to] ? [list -to $to] : {}}]
+    foreach end [find_timing_paths {*}$reach -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [$end pin]
     }
     if {![info exists ::hold_pads]} {
