@@ -1241,3 +1241,300 @@ into the fab side (a scan path into ``u_fab_reset_sync``; +71.7 ps on ``access_r
 +66.3 ps from the fab side into the core (``access_write_data`` into ``root_address``), +70.1 and +133.3 ps at TT;
 setup leaves over 8.7 ns of the 10 ns test period. E1, E4 and E6 stay open.
 
+
+Review of the clock tree rebuild of both levels (commits b26c2e2, 66e14cc and 68540e5)
+--------------------------------------------------------------------------------------
+
+The change rebuilds the clock trees of both levels. In the partition the tree builder uses LVT buffers
+and may copy a clock gate and place each copy beside its registers (213 gates from 77). Each memory's own
+clock buffer takes the size that clocks the memory nearest the flops' mean arrival, and hold is meant to be
+padded only after global routing and on the routed partition. At the top the trunk, taps, feeders, delay
+stages and tree buffers are LVT, and the tree stage no longer runs its functional hold repair. The
+``scan_clk`` pin moves to the north end of the east edge. Its run goes west along the north strip to the
+core clock mux (three stages) and on down the middle channel and west along the south strip to the fab
+clock mux (four more). The ``fab_clk`` tree is aimed so that the two trees meet in the test modes rather
+than in ``func`` (``fab_test_offset``, ``balance_fab_tree``). The top's register groups are aimed at the
+partitions' mean pin plus their view latency under the late derate of 1.05, and the ECO takes off the hold
+buffers that the routed top does not need (``trim_hold_surplus``) before its pad step.
+
+The checks read the three commits, the partition's build and its whole sign-off with ``--record`` (SIGNOFF
+PASS, 28 checks, not with the release bars), its power over the workload window at TT and SS, and the top
+trials t27 to t30 (stage logs, reports, the hold causes of t27 and t28, and the project's block clock and
+flat timing of t27 and t29). They also read the build of 68540e5 in the top's build folder, called the
+landing build below. Its tree stage DEF is identical to t29's (checked by checksum), and it had finished its
+ECO, with no sign-off and no own checks, when these lines were written. The following ran for this review,
+each on one thread:
+
+* the project's cell audit on the partition's tree stage and final DEFs and on the ECO DEFs of t29 and t30
+* the router's timer on the partition's final database with the flow's extraction, at SS and FF, for the
+  memories' clock arrivals and the hold and setup into them, and at SS with and without the derates, to
+  compare with the clock tree arcs of the partition's timing view
+* a trace of every clock gate's ``SE`` pin to its source in the partition's final netlist
+* the leakage of the clock buffers from the kit's typical libraries
+
+No sign-off, clocks check, power analysis or flat timing on sign-off's extraction ran on any top with the
+change, and neither the scan shift nor the reset simulation ran on either level's new netlist.
+
+.. list-table:: Before (release 1.3 unless named) and after the change, at SS unless named
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - Partition, latest register and skew
+     - 338.2 and 43.4 ps
+     - 273.6 and 37.9 ps
+   * - Partition, hold buffers in the final database (placed at the tree stage)
+     - 7,160 (5,498)
+     - 3,411 (637)
+   * - Partition sign-off, setup in ``func`` and hold at FF
+     - +75.5 and +10.7 ps
+     - +145.1 and +7.8 ps
+   * - Partition sign-off, worst hold into a memory at FF (estimate)
+     - +13.0 ps
+     - +9.1 ps
+   * - Partition, clock gates and power at TT over the workload window
+     - 77 and 22.17 mW
+     - 213 and 22.14 mW
+   * - Block skew and insertion (plan 50 and 500 ps)
+     - 75.2 and 691.9 ps
+     - 43.1 and 550.3 ps (t29)
+   * - Top, hold buffers in the ECO's database
+     - 9,068
+     - 4,050 (t30), 4,036 (landing build)
+   * - Top, flow after the ECO, setup and hold
+     - +9.4 and +7.6 ps
+     - +20.0 and +8.3 ps (landing build)
+   * - Flat timing on the flow's extraction, setup in ``func`` and hold
+     - +0.9 and +5.9 ps
+     - +7.3 and +9.0 ps (t29)
+   * - Flat timing, boundary hold at FF and setup from a partition into the top
+     - +25.4 and +33.4 ps
+     - +30.6 and +175.5 ps (t29)
+   * - Core registers' mean in the test modes less in ``func``, at FF (hold causes)
+     - +212.0 ps (t27)
+     - +126.5 ps (t28)
+   * - ``fab_clk`` registers against the core registers' mean in the test modes, at FF
+     - 25.8 ps before (t27)
+     - 22.5 ps after (t28)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 45 8 22
+
+   * - Case
+     - Checked
+     - Finding
+     - Severity
+     - To follow
+   * - F1
+     - The trim's procedure, the ECO logs and final reports of t28, t30 and the landing build, and the pad
+       step's lines after the trim.
+     - The trim leaves ends under the ECO's own margin of 10 ps. t28's ECO ended at +16.1 ps of hold on the
+       flow's extraction. The trim on the same routed database (t30) ended at +9.2 ps, and the landing build
+       at +8.3 ps (``qm_req_data[82]`` into ``head_lookup[82]``, FF in the test modes), with at least six ends
+       under 10 ps, ``qm_cpl_ready`` into ``pin_record`` and a ``func`` path between two ``counter`` bits
+       among them. Three causes were found. First, the trim and the pad step read an extraction without
+       coupling capacitance, and the final report reads one with it (1,349,253 coupling capacitances in the
+       landing build), so the reserve of 3 ps is spent before sign-off's own extraction is read. Second, the
+       promise that every path keeps the margin does not hold. ``spare_lookup[78]`` read -3.0 ps after its
+       first pad and needed three, so the trim had left it near -15 ps, and seven ends of t30 needed three
+       pads. Third, each buffer's delay is read as its smallest over the scenes, the fast corner's, whatever
+       scene sets the group's worst slack, while cells take 1.99 times as long at SS (the partition's corners
+       check). The
+       surplus that the trim removes is what covered the 6.5 to 7.6 ps by which sign-off reads the port paths
+       lower than the flow (B9, D11) and the 13 clock groups that sign-off reads 13.6 to 31.0 ps later. The
+       trim's log counts the buffers that it named (3,172 and 2,752) where the removal refused 24 and 2 of
+       them. Setup only gains (+22.6 to +44.8 ps from t28 to t30), since buffers are only removed.
+     - High
+     - Trim and pad on the extraction that the final report reads. Take each group's budget in the delays of
+       the scene that sets its worst slack, time every end that the trim touched once more, and pad or
+       restore where one fell under the margin. Log what was removed. Read the top's hold at SS, TT and FF in
+       every mode in its sign-off, and flat timing on sign-off's extraction, before the trim is kept.
+   * - F2
+     - The ``fab_clk`` aim (``fab_test_offset``), the balance logs of t28 and t29, and the group arrivals in
+       the hold causes of t27 and t28, ``func`` and the test modes at SS and FF.
+     - The two trees meet at SS only. The offset is read at SS (229.0 ps at the tree stage, 265.1 to 268.7 ps
+       on routed wires). From the hold causes, ``scan_clk`` reaches the fab side 264.3 ps after the core side
+       at SS but only 198.5 ps at FF, because four stages 167 to 183 um apart on minimum-width wire scale
+       less with the corner than the core tree does (C1, C2). In the test modes the fab registers come 6.5 ps
+       before the core registers' mean at SS and 22.5 ps after it at FF, where t27 had them 25.8 ps before.
+       The median arrival difference from a register feed into the fab tree went from -40 to +3 ps, so a
+       core-to-fab crossing in ``capture`` loses about 43 ps of hold at FF and a fab-to-core one gains as
+       much. E9's margins (+60.3 and +66.3 ps) therefore no longer describe the layout. AHB inputs in the
+       test modes now reach fab registers 24 ps after the reference (119 hold buffers in t28,
+       ``ahb_hwdata[20]`` at 9.7 ps in t30). The scan stitch's comment assumes that the core tree is the later
+       one in shift, which no longer holds at FF. The fab tree has no delay stage left, so it cannot follow a
+       larger offset. In ``func`` its registers come at 254.3 ps at SS and 157.3 ps at FF on the flow's
+       reading (release 1.2's sign-off 610.1 and 335.8 ps). The crossings there are bounded without clock
+       latency, and the AHB-Lite budgets count from a fab register, so neither changes, but the latency that
+       the handed-off views state does.
+     - Medium
+     - Read the crossing margins in ``capture`` at FF and TT on the landing build (E9). Aim the fab tree at
+       FF, where its hold binds, or between the corners, and say which in the comment. Correct the stitch's
+       comment. State the new ``fab_clk`` latency in the integration notes (Clocks).
+   * - F3
+     - The pin and stage places in the landing build's DEF, the routed lengths of the ``scan_clk`` nets, and
+       the group arrivals in the hold causes of t27 and t28.
+     - ``scan_clk`` stands at (745.590, 356.316) um. The seven stages stand 167 to 186 um apart on the trunk's
+       rule, which the router writes at minimum width (C2). The move works as meant. The core registers' mean
+       in the test modes comes 126.5 ps after ``func`` at FF (t27 212.0 ps), and the input ports needed 3,228
+       whole hold buffers against 3,521. The spread between early and late arrival at the muxes at FF, which
+       each test-mode hold window loses (C1), was not measured. The pin has moved in the hand-off's pin order,
+       and the integration notes (Pins, Clocks) and the specification (Pins) still give it at the south end,
+       with five stages to each mux.
+     - Medium
+     - Measure the early and late ``scan_clk`` arrival at both muxes at FF on the landing build. Land the
+       integration notes and the specification with the new pin, its reason and the stage counts, and tell
+       the chip team that a pin moved.
+   * - F4
+     - Which build each figure of the change comes from.
+     - No build holds the whole change with its figures. Block skew and insertion come from t29, without the
+       trim. The hold buffer count of 4,050 comes from t30, which is t28's tree, without the derated aim. The
+       landing build is t29's tree with the trim, and only its ECO has run (4,036 hold buffers, setup +20.0
+       ps, hold +8.3 ps). The top's slack, clocks check (port skew, clock slew at TT), IR, DRC and power were
+       not read on any top with LVT trees. The partition's sign-off ran with ``--record`` and not with the
+       release bars.
+     - Medium
+     - Take the top's figures from the landing build's whole sign-off and own checks, and write the record
+       from them. Run the partition's sign-off once more with the release bars.
+   * - F5
+     - The derated aim against the partition's timing view, the balance logs of t28 and t29, the flat timing
+       of t24 and t29, and the partition's constraints (E6).
+     - The premise holds. At SS and a 45.8 ps input slew the view's clock tree arcs give 214.3 and 262.9 ps,
+       the partition's arrivals without derates are 214.4 and 262.9 ps, and with them 203.6 (early) and 276.1
+       ps (late). The aim rises by 5% of the view's mean latency (237.1 to 248.9 ps), and block skew falls
+       from 51.1 (t27) to 43.1 ps (t29). The top's sign-off and ECO read the partitions through these views.
+       If the timer takes the views' latency without the derate, as the settings' comment states, the top's
+       registers read about 12 ps (SS) after the partitions' there. A path from a partition into a top
+       register then loses that much hold in the top's own timing, and the port budgets move with the top's
+       mean. No run checked which way the timer reads it. Flat, the boundary hold at FF rises from +25.4 to
+       +30.6 ps and the setup from a partition into the top from +33.4 to +175.5 ps, so E6's unexplained loss
+       is not seen on t29. The partition's constraints still say that the top launches at the partition's
+       mean latency. The settings' comment gives 51.1 ps as t28's skew, which is t27's, and
+       ``clock_view_derate`` repeats the constraints' late derate as a number.
+     - Low
+     - State in the partition's constraints the top's launch offset as flat timing reads it on the landing
+       build (E6). Give the aim and its figures in the specification (Clock tree, Port windows, E5). Correct
+       the run in the comment, and derive the factor from the constraints or say that the two must agree.
+   * - F6
+     - The memory clock sizing, its log lines, the memories' clock arrivals and the hold and setup into them
+       on the final database at SS and FF, and sign-off's hold into the memories.
+     - The sizes are chosen at the tree stage on placement estimates at SS (262.0 to 266.0 ps against a mean
+       of 265.1 ps) and not looked at again. On the final database the memories are clocked at 247.4 to
+       263.1 ps against a flop mean of 256.5 ps at SS, and at 155.3 to 163.3 against 157.0 ps at FF. They
+       are no longer a late group (the data memories came 26 ps after the flops at FF in e7), which is where
+       most of the partition's saving comes from. Sign-off's worst hold into a memory at FF is +9.1 ps
+       (``disp_id_q[2]`` into ``u_ctx_ram`` ``wd_in[162]``, release 1.3 +13.0 ps), 1.3 ps above the
+       partition's worst hold. Setup into the memories keeps at least 143.7 ps at SS. All of it rests on the
+       typical view, whose 50 ps of setup and hold do not change with the corner.
+     - Low
+     - Mark the memory paths as estimates in the record and in the specification (Memories, Clock tree), and
+       say there that the memories are clocked at the flops' mean.
+   * - F7
+     - The clock gates of the partition's final netlist, their ``SE`` sources, sign-off's equivalence,
+       gate-level runs and power, and the plan's clock gate rule.
+     - The tree builder made 136 copies. All 213 gates are RVT, one ICGx1 and the rest ICGx2 to ICGx8DC.
+       Every ``SE`` traces to ``scan_en`` through two (99 gates) or four (114) inverters, so every copy is
+       open in shift. ``test_mode`` has no load in the partition, so ``capture`` is ``func`` there.
+       Equivalence proves the clocks of all 8,525 registers equal with ``scan_en`` and ``test_mode`` at 0,
+       and the final netlist passes every bench run. The clock group takes 1.97 mW of 22.14 mW at TT. The
+       plan names ICGx1 and ICGx2 through ``clock_gate``, but release 1.3's 77 gates were already ICGx2 to
+       ICGx8DC, and the specification does not say that gates may be copied or sized.
+     - Low
+     - Run the scan shift and reset simulations on the new netlist. State in the specification (Scan and
+       clock gating) that the tree builder copies and sizes the gates, RVT gates of the cell list only.
+   * - F8
+     - Vt of the clock cells, the cell audit as changed, and leakage.
+     - Flops and gates are RVT and every clock buffer is LVT at both levels (470 at the top in t30). The
+       audit passes on the partition's tree stage and final DEFs and on the ECO DEFs of t29 and t30, with no
+       removed cell and at most 3.1% SLVT. It knows clock cells by their instance name, so a repair buffer on
+       a clock net would go unchecked, as the seven on ``scan_clk``'s net in t7 would have. At TT the kit
+       gives 7,044 pW for an LVT BUFx24 against 716 pW in RVT, about 1.5 uW for the top's 470 clock cells
+       against 0.15 uW, and the partition's leakage rose from 0.914 to 0.925 mW. The specification (Cell list
+       and margins) still puts clock buffers at RVT.
+     - Low
+     - Land the specification's Vt rule with the change. Audit the cells that drive clock nets rather than
+       names, if the audit is touched again.
+   * - F9
+     - The tree stage logs of both levels against the change's claim that hold is no longer padded there.
+     - The top's shift stage (``7_cts_shift``) still pads hold on placement estimates, 4,341 buffers against
+       a worst of -69.9 ps in t29 and the landing build (t24 851), and the ECO then takes them all out. In
+       the partition the setup repair at the tree stage padded hold at 46 and 416 ends, 637 of the final
+       3,411 buffers. The comment in the top's tree stage and the change's record do not say so.
+     - Low
+     - Drop the shift stage's hold repair, since the ECO removes it, or say that it remains. Correct the
+       record.
+
+.. list-table:: Earlier cases after this change
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Status
+   * - E1
+     - Still applies. The test-mode latency is shorter (F3), but the trim may take the transport inputs down
+       to the margin plus 3 ps on the flow's extraction, where sign-off read them 1.0 to 6.1 ps lower (F1).
+   * - E2, E8
+     - Answered before this change.
+   * - E3
+     - Answered for the SLVT swap. The trim is a new way for an end to fall under the margin (F1).
+   * - E4
+     - Answered for the skew. Block skew is 43.1 ps on t29, and no register of response router columns 1
+       and 2 stands south of y = 336.7 um in the landing build. Insertion stays over the target.
+   * - E5
+     - Still applies. The aim changed again (F5), and flat timing on sign-off's extraction has not run.
+   * - E6
+     - In part. The setup loss is not seen on t29, and the launch offset is still not stated (F5).
+   * - E7
+     - Still applies for the top. The partition's power was measured (22.14 mW at TT).
+   * - E9
+     - Must be read again, since the ``fab_clk`` tree moved in every mode (F2).
+
+The partition part may land on its own sign-off once that passes with the release bars. The change as a
+whole may land as the flow of the next release if one ``make signoff`` from a clean checkout gives SIGNOFF
+PASS at both levels with the release bars and the project's scripts pass but for the rows in
+``signoff/pending``. That run must show the top's hold at SS, TT and FF in every mode, since the trim sets
+the top's hold margins (F1). If that hold misses, the trim is taken back first. The specification (Cell list
+and margins, Clock tree, Port windows, Pins, Scan and clock gating, Memories) and the integration notes
+(Pins, Clocks, Port timing) must land with it, because the pin, the latencies of both clocks and the
+partition's view latency all change (at SS and an 80 ps slew the view now gives 221.6 and 270.1 ps, against
+262.0 and 351.0 ps).
+
+The following must stay listed as open:
+
+- the block clock insertion, 550.3 ps against 500 ps at SS on t29, with the skew (43.1 ps) to be confirmed
+  on the landing build
+- flat timing on sign-off's extraction, not run on any top with the change (E5)
+- the hold of the transport and queue-manager inputs at FF in the test modes, which rests on pads and now on
+  the trim's reserve (E1, F1)
+- the crossing margins in ``capture`` and the ``fab_clk`` aim at FF (E9, F2)
+- the top's launch offset in the partition's constraints (E6, F5)
+- the power analysis of the top on the landing build (E7)
+- the memory paths, estimates on a typical-only view with 9.1 ps of hold at FF (F6)
+- the scan shift and reset simulations of both levels on the new netlists (F7)
+
+After this review, the following landed (commits 81db8fd and bc52cb0) or was checked:
+
+- F1: the trim stays. Timed once more on the extraction that the final report reads, couplings included, the same
+  routed database took off the same buffers and ended at the same hold in the flow (+8.4 ps), so the extraction
+  was not changed; the trim's log now counts the buffers that actually came off. Sign-off's slack check on t33
+  passes with hold +3.0 ps at FF.
+- F2: sign-off's slack check on t31 missed by 7.2 ps on ten AHB-Lite inputs in ``shift`` and ``capture`` at FF, and
+  on t32 by 6.6 ps on the ``fab_clk`` reset synchronizer (a scan link from a core register, and ``fab_rst_n``).
+  ``make port-correlation`` read the AHB-Lite inputs 14.8 ps worse (median, up to 24.6 ps) on sign-off's parasitics
+  than on the flow's, against 1 to 8 ps on the other inputs, so the ECO now pads every end of a ``fab_clk`` register
+  to 30 ps of hold. The ``fab_clk`` tree is still aimed at SS.
+- F3: the integration notes and the specification give the new pin, its reason and the stage counts, and the
+  ``scan_clk`` arrival at both muxes at FF and SS.
+- F5: the run named in the settings' comment is corrected. On t33, flat on the flow's extraction at FF, the clocks
+  of the top's response router column 3 registers, which launch into the partitions, come up to 24.9 ps before the
+  partitions' mean register (each taken midway between its early and late arrival); the partition's constraints
+  still take the launch at its mean (E6 stays open).
+- F6 and F7: the specification states the memories' clock buffers and the copied gates; the scan shift (four
+  chains) and reset X checks pass on the partition's new netlist.
+- F8: the cell audit now also takes the top's own trunk, feeder and delay stages as clock cells (commit 161f968),
+  and a planted SLVT clock buffer is seen to fail.
+- F9: the tree stage's comment says that functional hold has no round there; the shift stage's round stays, and the
+  ECO takes its buffers out.

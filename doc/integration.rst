@@ -4,7 +4,8 @@ Integration notes
 ``btree_top`` is delivered as a hard block of 745.632 x 382.320 um, with its core
 from (1.080, 1.080) to (744.552, 381.240) um. The transport connects on the north
 edge, the queue manager on the south edge and AHB-Lite on the west edge. The test
-pins and ``core_rst_n`` are at the south end of the east edge. The block contains
+pins and ``core_rst_n`` are at the south end of the east edge, and ``scan_clk`` is at
+its north end. The block contains
 eight placements of one hardened partition, ``btree_engine`` (174.258 x 139.860 um,
 instances ``u_engine0`` to ``u_engine7``), which is handed off with its own views
 because the top's views and layout refer to it. Signals and clocks use M1 to M7 at
@@ -51,9 +52,11 @@ run, which has the same pins as t10.
      - y = 2.076 to 26.268, south to north
    * - East
      - ``scan_in`` (y = 2.076 to 8.412), ``scan_out`` (8.604 to 14.940),
-       ``test_mode`` (16.476), ``scan_en`` (16.668), ``scan_clk`` (16.860),
-       ``core_rst_n`` (17.052)
-     - y = 2.076 to 17.052, south to north
+       ``test_mode`` (16.476), ``scan_en`` (16.668), ``core_rst_n`` (16.860)
+     - y = 2.076 to 16.860, south to north
+   * - East
+     - ``scan_clk``
+     - y = 356.316
 
 Every bus of the top runs in descending order. On the north and south edges its
 highest bit is at the west end, and on the east and west edges at the south end.
@@ -85,23 +88,26 @@ Clocks
      - Port buffer and fab clock mux at the pin, then the AHB-Lite slave and its
        synchronizers (88 registers)
    * - ``scan_clk``
-     - East edge, south-east corner (745.590, 16.860)
+     - East edge, north end (745.590, 356.316)
      - 10 ns
-     - Five placed BUFx24 stages to each clock mux
+     - Three placed BUFx24 stages to the core clock mux and four more to the fab
+       clock mux
 
 ``test_mode`` = 1 switches both clock muxes to ``scan_clk``. The ``scan_clk`` route
-runs west along the south strip to the middle channel, where one leg turns north to
-the core clock mux and the other continues west to the fab clock mux. The first three
-stages are shared and each leg has two of its own. In the test modes both mux outputs
-are reached 254 to 256 ps after the ``scan_clk`` pin at FF and 384 to 389 ps at SS
-(release run, earliest arrivals). The ``fab_clk`` tree carries delay stages that
-bring its registers near the time of the core registers. ``fab_clk`` is asynchronous
+runs west along the north strip to the core clock mux, three stages from the pin, and
+on down the middle channel and west along the south strip to the fab clock mux, four
+stages more. In the test modes the core clock mux's ``scan_clk`` input is reached
+123 ps after the pin at FF and 171 ps at SS, and the fab clock mux's 298 and 405 ps
+(t33, earliest arrivals). The ``fab_clk`` tree carries no delay stages. In ``func`` its
+registers are reached 218 to 255 ps after the ``fab_clk`` pin at SS and 136 to 158 ps
+at FF, and in the test modes the long ``scan_clk`` run to its mux brings them near
+the time of the core registers. ``fab_clk`` is asynchronous
 to ``core_clk`` and needs no phase relation to it.
 
 The partition's timing views state the latency from its ``clk`` pin to its earliest
-and latest register as clock tree path arcs. At an input slew of 80 ps, near the 72
-to 93 ps that the release run's reports show at the clock pins of ``u_engine0`` and
-``u_engine1``, the functional views give:
+and latest register as clock tree path arcs. At an input slew of 50 ps, near the
+46 ps that the flow reads at the partitions' clock pins at SS (t33), the functional
+views of e10 give:
 
 .. list-table::
    :header-rows: 1
@@ -112,20 +118,21 @@ to 93 ps that the release run's reports show at the clock pins of ``u_engine0`` 
      - Latest (ps)
      - Difference (ps)
    * - SS
-     - 262.0
-     - 351.0
-     - 89.0
+     - 215.2
+     - 263.8
+     - 48.6
    * - TT
-     - 193.3
-     - 252.8
-     - 59.5
+     - 163.7
+     - 200.0
+     - 36.3
    * - FF
-     - 148.7
-     - 195.0
-     - 46.3
+     - 133.6
+     - 163.4
+     - 29.8
 
-Measured on the partition's own routed database (e7), its tree reaches its 8,525
-flops at SS with 338.2 ps of insertion and 43.4 ps of skew.
+Measured on the partition's own routed database (e10), its tree reaches its 8,525
+flops at SS with 273.6 ps of insertion and 37.9 ps of skew, under the constraints'
+derates. Its clock buffers are LVT and its clock gates RVT.
 
 At the top the clocks check of sign-off reads the arrival at each of the top's own
 registers, with the partitions timed by their views. The figures below are from the

@@ -499,7 +499,9 @@ Each sits behind its own wrapper (``sram_64x256``, ``sram_256x128``, ``sram_64x2
 which the testbench and the netlists use with the project's own simulation model.
 Their only timing view is typical. The clock-to-data time of 218 ps and the setup
 and hold of 50 ps come from that view, so all slack figures on paths to or from
-SRAM pins are estimates.
+SRAM pins are estimates. Each memory is clocked by a buffer of its own beside its pin,
+sized so that the memory is clocked at the flops' mean arrival (247 to 263 ps at SS
+against a mean of 257 ps in e10).
 
 .. list-table::
    :header-rows: 1
@@ -840,8 +842,8 @@ on the east edge. The side pins are reached from the south strip, which holds
      - 115
      - 22 um
    * - Top east
-     - ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``, at the south end
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, at the
+       south end, and ``scan_clk`` at the north end
      - 72
      - 14 um
    * - Partition north
@@ -893,8 +895,20 @@ from its column's gate feeder through a run of placed buffers at most 120 um apa
 the last beside the gate, followed by the gate's own delay stages. The top's register
 groups are aimed at the partitions' mean clock pin plus the latency of their timing
 view, which is the partitions' mean register, and each group is rounded to its
-nearest delay stage. This brings the top's registers towards the partitions' mean
-register, from which flat timing counts the port budgets.
+nearest delay stage. The timer reads the top's arrivals under the late derate, so the
+view's latency is taken under the same derate (1.05). This brings the top's registers
+to the partitions' mean register, from which flat timing counts the port budgets.
+
+Clock buffers and inverters are LVT at both levels, and flops and clock gates stay RVT.
+In RVT each stage took 45 to 65 ps at the slow corner, the partition's tree 338 ps and
+the top's run from its pin to the partitions' pins about 340 ps, and the 5% derates act
+on that whole latency. In LVT the two come to 274 ps and 276 ps.
+
+Inside the partition the tree builder may copy a clock gate and place each copy beside
+the registers that it feeds, so that the gates stand deep in one balanced tree and a
+path between two gate groups shares most of its clock path. Each memory has a clock
+buffer of its own beside its pin, sized so that the memory is clocked at the flops'
+mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -917,39 +931,47 @@ The latency splits between the levels as follows, at the slow corner.
      - Figure
      - Source
    * - Partition tree, clock pin to its flops
-     - 338.2 ps
-     - e7, latest flop, skew 43.4 ps
+     - 273.6 ps
+     - e10, latest flop, skew 37.9 ps
    * - Partition latency stated by its timing view
-     - 303.6 ps
-     - t7, balance stage
-   * - Top, ``core_clk`` pin to the latest partition clock pin
-     - 376.2 ps
-     - t7, balance stage
+     - 214.3 to 262.9 ps
+     - e10 views, at the pins' 45.8 ps slew
+   * - Top, ``core_clk`` pin to the partition clock pins
+     - 272.6 to 275.9 ps
+     - t33, balance stage, routed
    * - Top registers, aimed at the partition pin plus the view's latency
-     - 679.7 ps
-     - t7, 376.2 + 303.6
-   * - Partition flops
-     - about 680 to 714 ps
-     - 376.2 + 303.6 to 376.2 + 338.2
+     - 522.9 ps
+     - t33, balance stage
+   * - Block, every ``core_clk`` register
+     - 507.2 to 550.3 ps
+     - t33, skew 43.1 ps
 
-With 338 ps inside a partition, the 500 ps insertion target leaves the top about
-160 ps from its pin to the partition pins, against the 376 ps that the route from
-the middle of the north edge to the far partitions took. Run t7 measured 772.4 ps of
-insertion and 127.5 ps of skew across the block, and both targets stay open.
+With 274 ps inside a partition, the 500 ps insertion target leaves the top about
+226 ps from its pin to the partition pins, against the 276 ps that the route from the
+middle of the north edge to the far partitions takes in LVT. The skew target is met
+and the insertion target stays open.
 
 The 5% derates act on the whole latency. A path loses the late derate on its
 launching clock and the early derate on its capturing clock, except on the part of
 the two clock paths that they share, which the timer credits back. A path whose two
 clocks share nothing past the pin, such as a port path timed from its reference
-register, loses 0.05 x 680 + 0.05 x 700 = 69 ps of the 1,176 ps period. A path from a
+register, loses 0.05 x 530 + 0.05 x 550 = 54 ps of the 1,176 ps period. A path from a
 column register to its engines shares the column's branch and loses only on the part
 after the split, which is why each column has one branch for its strip registers and
 both engines.
 
 ``fab_clk`` enters on the west edge and serves only the AHB-Lite slave and its
-synchronizers in the south-west corner. ``scan_clk`` enters on the east edge and
-reaches the two clock muxes, which stand next to the entries of ``core_clk`` and
-``fab_clk``.
+synchronizers in the south-west corner. ``scan_clk`` enters at the north end of the
+east edge, level with the middle of the north strip, and runs west along the strip
+to the ``core_clk`` mux, three stages from the pin, and on down the middle channel
+and west along the south strip to the ``fab_clk`` mux, four more. The muxes stand
+next to the entries of ``core_clk`` and ``fab_clk``. The short run to the
+``core_clk`` mux keeps the test modes' latency near the functional one, since every
+port path loses a tenth of it to the derates. In the test modes both trees run from
+``scan_clk``, and the ``fab_clk`` tree's delay stages are set so that its registers
+meet the ``core_clk`` registers there. Where the ``fab_clk`` tree is late even without
+stages of its own, delay stages on the ``scan_clk`` run to the ``core_clk`` mux hold
+the core tree back in the test modes alone.
 
 Scan and clock gating
 ---------------------
@@ -971,7 +993,9 @@ No chain ends on the first stage of a synchronizer.
 
 Clock gates are the kit's ICGs behind ``clock_gate``, with the scan enable on
 ``scan_en``, so that all gates pass the clock in ``shift``. In the engine each
-slot register has its own gate. At the top the four response column registers are
+slot register has its own gate. The partition's tree builder may copy a gate and
+size it among the RVT gates of the cell list (213 gates from 77 in e10), and each
+copy takes the enable and scan enable of its original. At the top the four response column registers are
 gated by the beat valid of their column, the dispatch column registers by a lookup or
 event for their column, the completion column registers by their load, and each
 tree-root entry by its commit.
@@ -1013,7 +1037,8 @@ and the clock tree builder use it.
        excluded
      - 28% at most
 
-Base Vt is RVT, used for flops and clock buffers. LVT and SLVT are used for timing.
+Base Vt is RVT, used for flops and clock gates. Clock buffers and inverters are LVT.
+LVT and SLVT are used for timing.
 
 Power and IR drop
 -----------------

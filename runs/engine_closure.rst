@@ -83,3 +83,44 @@ SIGNOFF PASS, 29 checks, with setup +75.5 ps and hold +10.7 ps; its worst supply
 (limit 1%), at ``u_node_cache.u_tag_ram1``, one of the two memories that lost vias (VSS 0.53%). Whether the top's
 deck finds the markers gone is read from the release run, since the partition's own deck draws only 51 of its 252
 windows.
+
+e10: LVT tree, gate copies, memory clocks and hold on routed wires (commit 66e14cc)
+-----------------------------------------------------------------------------------
+
+The partition took 338.2 ps from its clock pin to its latest flop in RVT (e7), and its 77 clock gates branched near
+the root: the buffer and slot gates stood two to six cells from the pin with one to three levels below them, so a
+path between two gate groups shared little of its clock path. Three memories and the context memory were clocked
+20 to 28 ps after the flops behind buffers of their own, and hold was padded at the tree stage on placement
+estimates, where 3,543 of the final 7,160 hold buffers turned out to be needed (``runs/hold_buffers.rst``).
+
+e10 changes four things at once, each read on the same placement (the own check ``own-layout-engine`` on the final
+database; counts of hold buffers from the DEF of each stage):
+
+- clock buffers LVT (BUFx4/8/12f/16f/24), which the plan now allows for clock buffers and inverters;
+- the tree builder may copy clock gates and place each copy beside its registers (213 gates from 77);
+- each memory's own buffer takes the size whose arrival at the memory comes nearest the flops' mean arrival;
+- no hold round at the tree stage; hold is padded after global routing and again on the extracted partition.
+
+==============================  ======================  ======================  ======================
+Run                             e9 (release 1.3)        e10a                    e10 (66e14cc)
+==============================  ======================  ======================  ======================
+clock buffers                   RVT                     LVT, gate copies        LVT, gate copies
+insertion at SS                 338.2 ps                272.6 ps                273.6 ps
+skew across 8,525 flops         43.4 ps                 39.1 ps                 37.9 ps
+memory clock pins               320.5 to 372.6 ps       255.3 to 293.0 ps       247.4 to 263.1 ps
+hold buffers, tree stage        5,498                   862                     646
+hold buffers, routed            6,218                   2,610                   2,388
+hold buffers, final             7,160                   3,611                   3,411
+setup / hold at the ECO stage   +64.1 / +10.9 ps        +96.3 / +8.8 ps         +125.1 / +9.0 ps
+==============================  ======================  ======================  ======================
+
+e10a had the first, second and fourth change; its memories behind the leaf buffer's size (BUFx4 or BUFx8) were up
+to 20 ps later than the latest flop, and e10 sizes them to BUFx16f or BUFx24. The setup repair of the tree stage
+still pads hold where its own sizing takes it (646 buffers). A tighter skew bound for the tree builder (e10b, 20 ps
+against 30) gave 36.1 ps of skew but 286.4 ps of insertion, and was not taken.
+
+The whole sign-off of e10 (``signoff run signoff/btree_engine.toml --record``, build ``build/signoff/btree_engine``)
+gave SIGNOFF PASS, 28 checks, with setup +145.1 ps, hold +7.8 ps and cell area 5,466.1 um2 (e9: +75.5 ps,
++10.7 ps, 5,779.9 um2); ``runs/signoff.csv`` holds its figures. The equivalence and structure checks pass with the
+copied gates. Power over the bench's workload window at TT is 22.14 mW (release 1.3: 22.17 mW), with 1.97 mW in the
+clock tree (``make power`` steps for the partition, ``build/power_s7``).

@@ -199,3 +199,27 @@ take 4,658 buffers (4,044 needed), almost all set by ``shift`` at FF, and regist
 group 3,188 (1,250 needed). The largest avoidable group is still a feed's registers into clock gates' registers,
 now ``column 1 north feed`` into response router columns 1 and 2 (794 buffers, 173 needed), whose trees are
 balanced to their registers in the row channel and come 37 to 40 ps after the feed.
+
+After the clock trees' rebuild (e10 and t33)
+--------------------------------------------
+
+``make hold-causes`` on the builds of commit bc52cb0 (``build/hold_causes_s7``): the partition of e10 and the top
+of t33. The partition pads no longer at its tree stage but after global routing and on its extracted database, and
+the top's ECO trims, on the routed top, the buffers that its ends do not need (``runs/engine_closure.rst``, e10;
+``runs/top_closure.rst``, t27 to t33).
+
+=================================  ==================  ==================  ==================  ==================
+cause                              partition, e9       partition, e10      top, t24            top, t33
+=================================  ==================  ==================  ==================  ==================
+input port to register             --                  184 (130)           4,658 (4,044)       3,439 (3,356)
+register to output port            --                  --                  --                  2 (0)
+register to register               --                  3,227 (1,804)       --                  744 (537)
+all, buffers (needed)              7,160 (3,543)       3,411 (1,934)       9,068 (5,422)       4,185 (3,893)
+=================================  ==================  ==================  ==================  ==================
+
+Release 1.3's partition (e9) counted 5,498 hold buffers at its tree stage on placement estimates; e10 has 646
+there, from its setup repair alone. At the top, input ports still take most of the buffers, almost all set by
+``shift`` at FF, where the core registers now come 126.5 ps after ``func``'s (t28) instead of 212 ps (t27); the
+trim leaves 3,439 buffers where 3,356 whole ones reach the margin, against 4,658 and 4,044 in t24. The partition's
+own ECO does not trim, and its groups across the tree keep 3,227 buffers where 1,804 reach the margin: 930 of them
+would go if no capture came later than its launch.

@@ -54,14 +54,26 @@ rec    a5a9607    whole --record, partition                sign-off  +75.5      
 rec    a5a9607    whole --record, top                      sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
 rel    b33d379    release 1.3, partition, --release        sign-off  +75.5      0         +10.7     pass  SIGNOFF PASS
 rel    b33d379    release 1.3, top, --release              sign-off  +8.0       0         +5.8      pass  SIGNOFF PASS
+e10a   --         LVT tree, gate copies, no tree hold      ECO       +96.3      0         +8.8      0     3,611 hold bufs
+e10b   --         e10 with a 20 ps skew bound              ECO       +79.3      0         +8.9      0     not taken, 286.4 ps
+e10    66e14cc    e10a, memory buffers sized to the mean   ECO       +125.1     0         +9.0      0     3,411 hold bufs
+rec    66e14cc    whole --record, partition e10            sign-off  +145.1     0         +7.8      pass  SIGNOFF PASS
+t27a   --         release 1.3's top flow, partition e10    ECO       +11.9      0         +10.0     0     8,177 hold bufs
+t27    --         top clock cells LVT, no tree hold round  ECO       +15.0      0         +10.9     0     skew 51.1, 5,899 bufs
+t28    --         scan_clk from the east edge's north end  ECO       +22.6      0         +16.1     0     7,035 hold bufs
+t29    --         t28, aim under the late derate           ECO       +15.7      0         +10.8     0     skew 43.1, 6,649 bufs
+t30    --         t28's ECO with the hold trim             ECO       +44.8      0         +9.2      0     4,050 hold bufs
+t31    68540e5    t29 with the trim                        sign-off  +22.5      0         -7.2      --    AHB inputs, 4,036 bufs
+t32    81db8fd    AHB-Lite inputs padded to 30 ps          sign-off  +22.5      0         -6.6      --    fab reset synchronizer
+t33    bc52cb0    every fab_clk end padded to 30 ps        sign-off  +22.5      0         +3.0      --    slack passes, 4,185 bufs
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit, but for t14, t15, t20 to t23, t25 and t26, which were not taken (``top_closure.rst``). Overflow: t7's global routing left 231
-gcell edges over the router's reduced capacity, all with free tracks. Records: ``engine_closure.rst`` (e1 to e9),
-``top_first_pass.rst`` (t1, t2), ``top_closure.rst`` (t3 to t26 and the releases), ``function.rst`` (bench,
-coverage and mutants), ``hold_buffers.rst`` (hold buffers by cause, t7 and release 1.0), ``views.rst`` (the
-hand-off views and their read-back), ``power.rst`` (power and the IR sum, t7 and release 1.0). ``signoff.csv`` holds
-the figures of whole sign-offs of both levels with ``--record`` (rows ``rec``), run on a clean checkout of commit
-a5a9607, whose build repeats release 1.2's layouts (identical DEFs at both levels);
-``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of release 1.3's run with ``--release``.
+commit, but for t14, t15, t20 to t23, t25, t26 and e10b, which were not taken (``top_closure.rst``,
+``engine_closure.rst``). Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all
+with free tracks. Records: ``engine_closure.rst`` (e1 to e10), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst``
+(t3 to t33 and the releases), ``function.rst`` (bench, coverage and mutants), ``hold_buffers.rst`` (hold buffers by
+cause, t7, release 1.0, t24, e10 and t33), ``views.rst`` (the hand-off views and their read-back), ``power.rst``
+(power and the IR sum, t7 to t33). ``signoff.csv`` holds the figures of the whole sign-offs of both levels with
+``--record`` on the builds of e10 and t33 (rows ``rec``, flow of commit bc52cb0); ``signoff_btree_engine.txt`` and
+``signoff_btree_top.txt`` are excerpts of those two runs.
