@@ -136,68 +136,57 @@ derates. Its clock buffers are LVT and its clock gates RVT.
 
 At the top the clocks check of sign-off reads the arrival at each of the top's own
 registers, with the partitions timed by their views. The figures below are from the
-release 1.2 run. The port skew is the spread of the registers on port paths around the
-mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
+whole sign-off of t33. The port skew is the spread of the registers on port paths
+around their mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 16 26 24
+   :widths: 34 12 27 27
 
    * - Clock and modes
      - Corner
-     - Mean (ps)
-     - Earliest to latest (ps)
+     - Port registers' mean (ps)
      - Port skew (ps)
    * - ``core_clk``, ``func``
      - SS
-     - 618.3
-     - 586.5 to 649.9
-     - 31.2
+     - 489.9
+     - 15.9
    * -
      - TT
-     - 462.3
-     - 421.7 to 506.4
-     - 43.1
+     - 377.3
+     - 21.6
    * -
      - FF
-     - 369.6
-     - 326.4 to 418.7
-     - 47.5
+     - 312.4
+     - 24.8
    * - ``fab_clk``, ``func``
      - SS
-     - 610.1
-     - 608.0 to 613.2
-     - 3.1
+     - 248.5
+     - 2.0
    * -
      - TT
-     - 435.9
-     - 433.0 to 441.8
-     - 5.8
+     - 190.3
+     - 2.0
    * -
      - FF
-     - 335.8
-     - 332.2 to 342.5
-     - 6.8
+     - 157.2
+     - 1.8
    * - ``scan_clk``, ``shift`` and ``capture``
      - SS
-     - 970.5
-     - 938.6 to 1,002.0
-     - 31.2
+     - 673.0
+     - 22.3
    * -
      - TT
-     - 748.3
-     - 708.0 to 792.7
-     - 43.3
+     - 532.6
+     - 37.0
    * -
      - FF
-     - 611.0
-     - 568.1 to 660.5
-     - 47.9
+     - 450.1
+     - 43.4
 
-The largest slew at a register clock pin is 26.6 ps at TT (release 1.2). Across the
-whole block, partition flops included, the project's clock script measured 691.9 ps
-of insertion and 75.2 ps of skew at SS on release 1.2, against targets of 500 ps and
-50 ps.
+The largest slew at a register clock pin is 28.3 ps at TT (t33). Across the whole
+block, partition flops included, the project's clock script measured 550.3 ps of
+insertion and 43.1 ps of skew at SS on t33, against targets of 500 ps and 50 ps.
 The chip's clock tree must therefore be balanced against the latency that the block's
 timing views state for each clock pin, not against the target.
 

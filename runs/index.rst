@@ -66,6 +66,7 @@ t30    --         t28's ECO with the hold trim             ECO       +44.8      
 t31    68540e5    t29 with the trim                        sign-off  +22.5      0         -7.2      --    AHB inputs, 4,036 bufs
 t32    81db8fd    AHB-Lite inputs padded to 30 ps          sign-off  +22.5      0         -6.6      --    fab reset synchronizer
 t33    bc52cb0    every fab_clk end padded to 30 ps        sign-off  +22.5      0         +3.0      --    slack passes, 4,185 bufs
+rec    bc52cb0    whole --record, top t33                  sign-off  +22.5      0         +3.0      pass  SIGNOFF PASS
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next

@@ -153,3 +153,32 @@ The clock tree's share is 18.36 and 14.38 mW (18.33 and 14.37) and the hold buff
 1.78), although the top carries 9,068 hold buffers against 11,477; the analysis reports the buffers' power as a
 whole, and which of them carry it was not read. The partition is release 1.1's layout, so its figures (22.17 mW at
 TT, 21.16 mW at SS) stand.
+
+Clock trees in LVT (e10 and t33, commit bc52cb0)
+-------------------------------------------------
+
+``make power-activity-engine``, ``power-engine``, ``power-activity-top`` and ``power-top`` on the builds of e10 and
+t33 (``POWER_DIR=build/power_s7``), with the same window of run ``test=workload`` (6,927 cycles). The drops are
+those of the whole sign-offs with ``--record`` of the same builds.
+
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+level         corner  internal mW  switching mW  leakage mW  total mW  SRAMs  clock tree  registers  hold buffers  other logic
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+btree_engine  TT      19.08        2.13          0.925       22.14     76.4%  8.9%        9.5%       0.2%          5.0%
+btree_engine  SS      18.47        1.67          1.105       21.24     79.6%  7.5%        8.0%       0.2%          4.7%
+btree_top     TT      159.27       26.47         7.425       193.16    70.1%  9.4%        10.8%      0.6%          9.1%
+btree_top     SS      153.10       20.85         9.064       183.01    73.9%  8.0%        9.2%       0.5%          8.3%
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+
+====  ===============  ===============  =====  ======  ===============
+rail  btree_engine     btree_top        sum    budget  margin (points)
+====  ===============  ===============  =====  ======  ===============
+VDD   0.80% (5.58 mV)  1.29% (9.00 mV)  2.08%  3%      +0.92
+VSS   0.53% (3.74 mV)  1.42% (9.92 mV)  1.95%  3%      +1.05
+====  ===============  ===============  =====  ======  ===============
+
+Against release 1.2's measurement (t24, whose layout release 1.3 repeats), the block draws 193.16 mW at TT against
+196.36 mW and 183.01 mW at SS against 185.17 mW. The clock tree takes 18.19 mW at TT (18.36 mW) with LVT cells and
+shorter trees, and the hold buffers 1.20 mW (2.21 mW) for 31,473 buffers in the block against 66,348. The
+partition draws 22.14 mW at TT (22.17 mW); its leakage rose from 0.914 to 0.925 mW with the LVT clock cells. The
+tables are those that ``make power-tables`` wrote from the analysis results and the sign-offs' drops.

@@ -1,30 +1,30 @@
 name,figure,value
 btree_engine,bench_cycles_per_step_x100,400
 btree_engine,bench_loop_cycles,7
-btree_engine,cell_area_um2,5779.92
+btree_engine,cell_area_um2,5466.14
 btree_engine,core_area_um2,23995.3
 btree_engine,die_area_um2,24371.7
 btree_engine,excepted_endpoints,0
 btree_engine,exceptions,4
-btree_engine,hold_slack_ns,0.010697
+btree_engine,hold_slack_ns,0.00776
 btree_engine,period_ns,1.176
-btree_engine,power_mw,42.3478
-btree_engine,setup_slack_ns,0.075458
+btree_engine,power_mw,42.3185
+btree_engine,setup_slack_ns,0.145073
 btree_engine,synth_cells,23844
-btree_engine,timed_endpoints,36254
-btree_engine,wire_length_um,359043
+btree_engine,timed_endpoints,36526
+btree_engine,wire_length_um,358262
 btree_top,bench_cycles_per_step_x100,400
 btree_top,bench_loop_cycles,7
-btree_top,cell_area_um2,6755.57
+btree_top,cell_area_um2,6012.05
 btree_top,core_area_um2,282638
 btree_top,die_area_um2,285070
 btree_top,excepted_endpoints,382
 btree_top,exceptions,12
-btree_top,hold_slack_ns,0.005753
+btree_top,hold_slack_ns,0.003001
 btree_top,max_delays_ns,1.176
 btree_top,period_ns,1.176
-btree_top,power_mw,356.558
-btree_top,setup_slack_ns,0.008029
-btree_top,synth_cells,15630
+btree_top,power_mw,353.631
+btree_top,setup_slack_ns,0.022494
+btree_top,synth_cells,15593
 btree_top,timed_endpoints,53895
-btree_top,wire_length_um,1.72199e+06
+btree_top,wire_length_um,1.62434e+06

@@ -532,3 +532,64 @@ utilization, and flat timing on the flow's extraction; they missed the block clo
 691.9 ps at SS) and flat timing on sign-off's extraction (setup -0.6 ps, hold -6.9 ps at FF), both listed in
 ``signoff/pending``, so ``make signoff`` ended with an error after both sign-offs had passed. Commit cb29faf, after
 the release, changes the ECO's pad step (review E3); the top rebuilt from it gives the same ``9_eco.def``.
+
+t27 to t33: trees in LVT, scan_clk from the north, hold recovered
+-----------------------------------------------------------------
+
+All on the partition of e10 (commit 66e14cc, ``runs/engine_closure.rst``), whose latest register comes 273.6 ps
+after its pin at SS. Release 1.3's top flow on the new partition (t27a) counted 8,177 hold buffers against release
+1.3's 9,068.
+
+t27 made the top's clock cells LVT (trunk, branches, pins, drops, feeders, taps, delay stages, tree buffers and
+the clock port buffer) and dropped the tree stage's own hold round, since the ECO takes every hold buffer out and
+pads all modes afresh on the routed top. The run from the pin to the partitions' pins fell from about 340 ps to
+264.7 to 274.2 ps at the tree stage; one delay stage is 25.9 ps. Block skew 51.1 ps and insertion 551.4 ps at SS;
+hold buffers 5,899. ``make hold-causes`` on t27 put 3,912 of them on input ports, 3,103 of those on the response
+pin registers in ``shift`` at FF, where the test modes' clock came 212 ps later than ``func``'s, through the
+``scan_clk`` run from the south end of the east edge (five BUFx24 stages to each mux).
+
+t28 moved ``scan_clk`` to the north end of the east edge, level with the middle of the north strip: three stages
+reach the ``core_clk`` mux and four more the ``fab_clk`` mux. The response pin registers' check skew fell from
++70 to +48 ps, and the buffers needed by cause from 4,079 to 3,974, but the ECO's repair put 7,035 buffers in,
+6.5 a chain where 4.9 reached the margin: it pads while the wires that it cut are unrouted. The ``fab_clk`` tree,
+whose delay stages had served the test modes alone, is now aimed at the ``core_clk`` registers less the
+difference between the two ``scan_clk`` legs (265 ps on the routed top), which leaves it without stages.
+
+t29 took the partitions' view latency under the late derate in the aim (1.05), as the timer reads the top's
+arrivals: block skew 43.1 ps (t28: 51.1 ps), insertion 550.3 ps, flat timing on the flow's extraction setup
++7.3 ps and hold +9.0 ps. t30 ran the ECO of t28 again with a trim of surplus hold buffers on the routed top:
+3,172 of 7,034 came off, and 163 pads went back on 122 ends where a path crossed two trimmed groups; 4,050 hold
+buffers, setup +44.8 ps, hold +9.2 ps.
+
+t31 (commit 68540e5, the three together) gave block skew 43.1 ps, insertion 550.3 ps, 4,036 hold buffers, setup
++20.0 ps and hold +8.3 ps in the flow. Sign-off's slack check (``--only parasitics,slack,electrical,clocks``)
+passed all but hold in ``shift`` and ``capture`` at FF, -7.2 ps on ten AHB-Lite inputs. ``make port-correlation``
+on t31 read those inputs 14.8 ps worse on sign-off's parasitics than on the flow's (median, up to 24.6 ps), against
+1 to 8 ps on the transport and queue-manager inputs; the ``scan_clk`` run's nets read within 3% of each other, and
+the ``fab_clk`` tree's first net 10% more on sign-off's side. t32 padded the AHB-Lite inputs to 30 ps, and
+sign-off then missed by 6.6 ps on four ends of the ``fab_clk`` reset synchronizer (a scan link from a core
+register and ``fab_rst_n``). t33 pads every end of a ``fab_clk`` register to 30 ps.
+
+t33 is the flow of commit bc52cb0 at the default thread count; the top rebuilt from that commit gives the same
+``9_eco.def`` and database, byte for byte. It carries 4,185 hold buffers (``runs/hold_buffers.rst``), and the
+flow reads setup +20.0 ps and hold +8.4 ps. Sign-off's slack check passed with setup +22.5 ps (func SS) and hold
++3.0 ps (FF), and the whole sign-off with ``--record`` then ran on the same build: SIGNOFF PASS, 29 checks (setup
++22.5 ps at func SS, hold +3.0 ps at FF, IR 1.29% VDD and 1.42% VSS, DRC on the deck's sample of 585 windows,
+LVS, clocks with port skew 15.9 ps at SS and 24.8 ps at FF, electrical, levels; ``runs/signoff_btree_top.txt``). The own checks on
+t33 and e10:
+
+=================================  ==========================================================================
+check                              result
+=================================  ==========================================================================
+block clock, SS                    skew 43.1 ps (target 50), insertion 550.3 ps (target 500, listed)
+flat timing, flow's extraction     pass: setup +7.9 ps at func SS, hold +9.0 ps at FF
+flat timing, sign-off's            pass: setup +15.1 ps at func SS, hold +3.1 ps at FF (a scan link into
+parasitics                         ``column_root_write[3]``); across the boundary hold +25.1 ps at FF, setup
+                                   from the partitions into the read arbiter +182.2 ps (t24: +33.4 ps)
+scan shift, reset X                pass: 4 chains in the partition, 34 at the top's pins; resets known
+removed cells, SLVT share          0 at every stage; SLVT at most 3.4% (partition) and 2.1% (top)
+=================================  ==========================================================================
+
+Flat timing on sign-off's parasitics read the top's parasitics from a sign-off parasitics run of its own on the
+same build (``build/signoff/t33_par``), since the top's stages had been rewritten, identical in content, after the
+record run had extracted them.
