@@ -561,7 +561,8 @@ Timing
      - 5 ns of ``scan_clk`` input and output delay
    * - Partition ports
      - 588 ps input and output delay in ``func``, half the period on each side of the
-       boundary
+       boundary; minimum input delay 38 ps (``scan_in`` 30 ps) in ``func`` and 37 ps
+       (30 ps) in ``shift``, under the earliest data that the top gives (Port windows)
 
 Port windows
 ~~~~~~~~~~~~
@@ -629,6 +630,44 @@ hold buffers::
     1.7466   data arrival time
     1.7178   data required time
    -0.0288   slack (VIOLATED)
+
+A partition's inputs take their earliest data from the top, and its constraints
+state how early that comes, counted like the other budgets from its reference
+register's early clock. The top clocks the registers that launch into the partition
+pins (the response router's and the dispatch's columns) ahead of the partitions:
+at FF, in flat timing of run t33 on the flow's parasitics, response router column 3
+comes up to 24.9 ps before the partitions' mean register, each register taken midway
+between its early and late arrival. Their clock-to-output (34 ps and more at FF where
+the data comes earliest, on sign-off's parasitics) and the top's wires more than
+make up for it.
+``own-input-floor`` reads the earliest data at each partition input against the
+reference clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Earliest data at FF (ps)
+     - t33, sign-off's parasitics
+     - t34, the flow's
+     - Budget
+   * - Data inputs, ``func`` and ``capture``
+     - 40.5
+     - 46.5
+     - 38
+   * - Data inputs, ``shift``
+     - 40.5
+     - 46.5
+     - 37
+   * - ``scan_in``, from the top's own scan inputs
+     - 35.2 to 35.5
+     - 33.6 to 35.8
+     - 30
+
+Each budget is the lower floor less 2.5 to 4 ps, since the reference register, the
+one nearest the mean, changes between layouts. Until release 1.3 every input took
+30 ps, as if the top launched at the partition's mean with a bare clock-to-output.
+``own-input-floor`` fails where the top's data comes sooner than a budget.
 
 Every top-level output is driven from a register, and no path runs from an input
 port to an output port. ``rdma_req_valid`` and ``rdma_req_data`` pass a two-way

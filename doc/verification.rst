@@ -285,6 +285,13 @@ fails when one of them is missing or older than a stage before it.
    * - ``own-flat-timing-signoff``
      - The same on the parasitics that each level's sign-off wrote, after both
        sign-offs; it fails without them or where they are older than the database
+   * - ``own-input-floor``
+     - The partitions' minimum input delays against the data that the top gives them.
+       At the fast corner, on both levels' sign-off parasitics, it reads the earliest
+       arrival at each partition input's first cell, once in the partition alone under
+       its own constraints and once flat in every mode of the top, both counted from
+       the partition's reference register, and fails where the top's data comes
+       sooner than the partition assumes
    * - ``test-own-checks``
      - Runs each check above on a bad input of its own in ``tests/cases/`` and
        requires the failure that names the planted fault

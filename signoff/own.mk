@@ -41,7 +41,7 @@ OWN_TOP_MODES = --mode func constraints/btree_top_func.sdc --mode shift constrai
 	--mode capture constraints/btree_top_capture.sdc
 
 OWN_CHECKS = own-cells-engine own-cells-top own-scan-engine own-scan-top own-reset-engine own-reset-top \
-	own-layout-engine own-layout-top own-flat-timing own-flat-timing-signoff
+	own-layout-engine own-layout-top own-flat-timing own-flat-timing-signoff own-input-floor
 
 .PHONY: own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS)
 own-checks test-own-checks own-engine-parasitics own-top-current $(OWN_CHECKS): THREADS = $(OWN_THREADS)
@@ -155,6 +155,23 @@ own-flat-timing-signoff: own-top-current
 		--engine-spef $(OWN_ENGINE_SIGNOFF_SPEF) --top-netlist $(OWN_TOP_NETLIST) --top-spef $(OWN_TOP_SIGNOFF_SPEF) \
 		--instances $(OWN_ENGINES) $(OWN_CORNERS) $(OWN_TOP_MODES) --work $(OWN_DIR)/flat_signoff
 
+# the partitions' minimum input delays against the earliest data that the top gives them, flat at the fast corner
+# on both levels' sign-off parasitics, in every mode of the top with the partition constraints that it reads
+OWN_ENGINE_SIGNOFF_SPEF_FF ?= $(OWN_SIGNOFF_DIR)/$(ENGINE)/parasitics/FF.spef
+OWN_TOP_SIGNOFF_SPEF_FF ?= $(OWN_SIGNOFF_DIR)/btree_top/parasitics/FF.spef
+own-input-floor: own-top-current
+	@for pair in "$(OWN_ENGINE_SIGNOFF_SPEF_FF) $(OWN_ENGINE_DB)" "$(OWN_TOP_SIGNOFF_SPEF_FF) $(OWN_TOP_DB)"; do \
+	  set -- $$pair; \
+	  test -s $$1 || { echo "FAIL no $$1: the level's sign-off writes it"; exit 1; }; \
+	  test ! $$1 -ot $$2 || { echo "FAIL $$1 is older than $$2"; exit 1; }; \
+	done
+	@python3 scripts/input_floor.py --runner "$(PNR_RUN)" --engine-netlist $(OWN_ENGINE_NETLIST) \
+		--engine-spef $(OWN_ENGINE_SIGNOFF_SPEF_FF) --top-netlist $(OWN_TOP_NETLIST) --top-spef $(OWN_TOP_SIGNOFF_SPEF_FF) \
+		--instances $(OWN_ENGINES) --libs $(LIBS_FF) $(MACRO_LIBS) \
+		--mode func constraints/btree_top_func.sdc $(ENGINE_SDC_FUNC) \
+		--mode capture constraints/btree_top_capture.sdc $(ENGINE_SDC_FUNC) \
+		--mode shift constraints/btree_top_shift.sdc constraints/btree_engine_shift.sdc --work $(OWN_DIR)/input_floor
+
 # each check seen to fail on a bad input of its own
 test-own-checks:
 	@$(own_need_simulator)
@@ -183,3 +200,8 @@ test-own-checks:
 		--engine-netlist tests/cases/skewed_engine.v --engine-spef tests/cases/skewed_engine.spef \
 		--top-netlist tests/cases/skewed_top.v --top-spef tests/cases/skewed_top.spef --instances u_engine0 \
 		--corner SS $(LIBS_SS) --mode func tests/cases/skewed_top.sdc --work $(OWN_DIR)/test/flat,FAIL func SS hold WNS -20.0 ps)
+	@$(call expect_fail,python3 scripts/input_floor.py --runner "$(PNR_RUN)" \
+		--engine-netlist tests/cases/skewed_engine.v --engine-spef tests/cases/skewed_engine.spef \
+		--top-netlist tests/cases/skewed_top.v --top-spef tests/cases/skewed_top.spef --instances u_engine0 \
+		--libs $(LIBS_FF) --mode func tests/cases/skewed_top.sdc tests/cases/input_floor_engine.sdc \
+		--work $(OWN_DIR)/test/input_floor,FAIL func data: u_engine0/d_in comes)
