@@ -45,16 +45,13 @@ set_input_delay {*}$outside -max 588 $boundary_inputs
 # the fast corner, where hold binds, the top clocks the registers that launch into these pins up to 25 ps ahead of
 # the partitions' mean register (mid early to late, response router column 3, run t33 on the flow's parasitics),
 # and their clock-to-output (34 ps and more where the data comes earliest) and the top's wires still bring the
-# data to the pins no sooner than 40.5 ps after the reference register's early clock (t33 on sign-off's
-# parasitics) and 46.5 ps (t34, on the flow's); scan_in came no sooner than 35.2 ps (t33) and
-# 33.6 ps (t34 in capture mode, which reads these constraints too). Each budget is the lower floor less 2.5 to 4
-# ps, since the reference register, the one nearest the mean, changes from one layout to the next.
-# own-input-floor (signoff/own.mk) reads the floors again, flat, on each layout and fails where the top's data
-# comes sooner than these budgets
-set top_data_floor 38
-set top_scan_floor 30
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside -min $top_data_floor [delete_from_list $boundary_inputs $scan_inputs]
-set_input_delay {*}$outside -min $top_scan_floor $scan_inputs
+# data to the pins no sooner than 40.5 ps after the reference register's early clock, and scan_in no sooner than
+# 35.2 ps (t33 on sign-off's parasitics; 35.5 ps in capture mode, which reads these constraints too). The budget
+# of 30 ps leaves the top 5.2 ps or more. Raised to 38 ps (scan_in 30) in e12, it saved 104 hold buffers in each
+# partition, but the placement's repairs read it too, and the partition's tree and the top's rebuilt on its views
+# came out otherwise (t35: block skew 57.1 ps against the target of 50, 646 more hold buffers at the top), so it
+# stays at 30. own-input-floor (signoff/own.mk) reads the floors again, flat, on each layout and fails where the
+# top's data comes sooner
+set_input_delay {*}$outside -min 30 $boundary_inputs
 set_output_delay {*}$outside -max 588 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -36,13 +36,8 @@ set outside [at_mean_arrival scan_clk]
 set boundary_inputs [delete_from_list [all_inputs] [get_ports {clk test_mode scan_en}]]
 set_input_delay {*}$outside -max 5000 $boundary_inputs
 # the earliest data, as in functional mode: timed flat at the fast corner in shift, the data reaches the pins no
-# sooner than 40.5 ps after the reference register's early clock (t33 on sign-off's parasitics) and 46.5 ps (t34,
-# on the flow's parasitics), scan_in no sooner than 33.6 ps (t34); each budget is the lower floor less 3.5 ps, and
-# own-input-floor reads them again
-set top_data_floor 37
-set top_scan_floor 30
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside -min $top_data_floor [delete_from_list $boundary_inputs $scan_inputs]
-set_input_delay {*}$outside -min $top_scan_floor $scan_inputs
+# sooner than 40.5 ps after the reference register's early clock and scan_in no sooner than 35.5 ps (t33 on
+# sign-off's parasitics), so the budget of 30 ps leaves the top 5.5 ps or more; own-input-floor reads them again
+set_input_delay {*}$outside -min 30 $boundary_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -561,8 +561,8 @@ Timing
      - 5 ns of ``scan_clk`` input and output delay
    * - Partition ports
      - 588 ps input and output delay in ``func``, half the period on each side of the
-       boundary; minimum input delay 38 ps (``scan_in`` 30 ps) in ``func`` and 37 ps
-       (30 ps) in ``shift``, under the earliest data that the top gives (Port windows)
+       boundary; minimum input delay 30 ps, under the earliest data that the top gives
+       (Port windows)
 
 Port windows
 ~~~~~~~~~~~~
@@ -639,35 +639,39 @@ at FF, in flat timing of run t33 on the flow's parasitics, response router colum
 comes up to 24.9 ps before the partitions' mean register, each register taken midway
 between its early and late arrival. Their clock-to-output (34 ps and more at FF where
 the data comes earliest, on sign-off's parasitics) and the top's wires more than
-make up for it.
-``own-input-floor`` reads the earliest data at each partition input against the
-reference clock:
+make up for it. ``own-input-floor`` reads the earliest data at each partition input
+against the reference clock, flat at FF on both levels' sign-off parasitics:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 20 20
 
    * - Earliest data at FF (ps)
-     - t33, sign-off's parasitics
-     - t34, the flow's
-     - Budget
-   * - Data inputs, ``func`` and ``capture``
+     - ``func``
+     - ``capture``
+     - ``shift``
+   * - Data inputs, t33
      - 40.5
-     - 46.5
-     - 38
-   * - Data inputs, ``shift``
      - 40.5
-     - 46.5
-     - 37
-   * - ``scan_in``, from the top's own scan inputs
-     - 35.2 to 35.5
-     - 33.6 to 35.8
+     - 40.5
+   * - ``scan_in``, from the top's own scan inputs, t33
+     - 35.2
+     - 35.5
+     - 35.5
+   * - Budget (minimum input delay)
+     - 30
+     - 30
      - 30
 
-Each budget is the lower floor less 2.5 to 4 ps, since the reference register, the
-one nearest the mean, changes between layouts. Until release 1.3 every input took
-30 ps, as if the top launched at the partition's mean with a bare clock-to-output.
-``own-input-floor`` fails where the top's data comes sooner than a budget.
+The budget of 30 ps leaves the top 5.2 ps or more. Run e12 raised it toward the
+floors (38 ps, ``scan_in`` 30 ps in ``func``; 37 and 30 ps in ``shift``), and the
+partition padded its inputs less: 3,307 hold buffers against 3,411. The placement's
+repairs read the budget too, so its placement and tree came out otherwise (latest
+register 280.6 ps against 273.6 ps at SS), and the top rebuilt on its views (t35) got
+a tree whose run to ``u_engine4`` came 12 ps behind the other seven partition pins:
+block skew 57.1 ps against the target of 50 ps, 4,545 hold buffers by name at the
+top against 3,899, and hold +3.5 against +8.4 ps in the flow. The budget stays at
+30 ps, and ``own-input-floor`` fails where the top's data comes sooner than it.
 
 Every top-level output is driven from a register, and no path runs from an input
 port to an output port. ``rdma_req_valid`` and ``rdma_req_data`` pass a two-way
