@@ -1538,3 +1538,18 @@ After this review, the following landed (commits 81db8fd and bc52cb0) or was che
   and a planted SLVT clock buffer is seen to fail.
 - F9: the tree stage's comment says that functional hold has no round there; the shift stage's round stays, and the
   ECO takes its buffers out.
+
+Later (commits e85c6e9 and 4192f6b), for E6 and F5:
+
+- The partition's constraints now state the top's launch offset and the earliest data that it gives, both from
+  t33 at FF: the launching registers of response router column 3 come up to 24.9 ps before the partitions' mean
+  register, and the data reaches the partition pins no sooner than 40.5 ps after the reference register's early
+  clock (``scan_in`` 35.2 ps in ``func``, 35.5 ps in ``capture`` and ``shift``), against a budget of 30 ps. The
+  new own check ``own-input-floor`` reads these floors on each layout and fails where the top's data comes sooner
+  than the budget; a planted budget of 200 ps is seen to fail (``test-own-checks``).
+- A budget at the floors less 2.5 to 4 ps (e12: 38 ps, ``scan_in`` 30 ps) saved 104 hold buffers a partition, but
+  the placement's repairs read it too; the partition's tree came out 7 ps longer and the top rebuilt on its views
+  (t35) 57.1 ps of block skew. The budget stays at 30 ps, so it is a bound with 5.2 ps or more in hand, not the
+  exact floor (``runs/engine_closure.rst``, ``runs/top_closure.rst``).
+- The setup loss into the read arbiter (E6) is not seen on t33: flat on sign-off's parasitics, setup from the
+  partitions into the read arbiter is +182.2 ps.

@@ -124,3 +124,45 @@ gave SIGNOFF PASS, 28 checks, with setup +145.1 ps, hold +7.8 ps and cell area 5
 +10.7 ps, 5,779.9 um2); ``runs/signoff.csv`` holds its figures. The equivalence and structure checks pass with the
 copied gates. Power over the bench's workload window at TT is 22.14 mW (release 1.3: 22.17 mW), with 1.97 mW in the
 clock tree (``make power`` steps for the partition, ``build/power_s7``).
+
+e11 and e12: the partition's input hold budget (commits e85c6e9 and 4192f6b)
+----------------------------------------------------------------------------
+
+The partition's constraints took every input as launched by a top register clocked at the partition's mean, with
+30 ps of minimum input delay. Flat at FF on t33, the top clocks the registers that launch into the partition (the
+response router's column 3 the furthest) up to 24.9 ps before the partitions' mean register, mid early to late,
+and yet their data reaches the partition pins no sooner than 40.5 ps after the partition's reference register's
+early clock (``scan_in`` 35.2 ps), since the launching registers' clock-to-output at FF is 34 ps and more and the
+top's wires add to it. The new own check ``own-input-floor`` measures these floors: the earliest arrival at each
+input's first cell, once in the partition alone under its constraints and once flat in each mode of the top, both
+from the same reference register, at FF on sign-off's parasitics.
+
+Two builds tried budgets near the floors. Both leave the RTL and synthesis as they were; the rest of the flow
+ran again, since the placement's setup repair reads the minimum input delays too.
+
+==============================  ======================  ======================  ======================
+Run                             e10 (66e14cc)           e11 (--)                e12 (e85c6e9)
+==============================  ======================  ======================  ======================
+minimum input delay, func       30 ps                   40 ps, scan_in 35       38 ps, scan_in 30
+minimum input delay, shift      30 ps                   37 ps, scan_in 32       37 ps, scan_in 30
+setup / hold after the ECO      +125.0 / +9.0 ps        +44.2 / +8.6 ps         +48.4 / +9.0 ps
+hold buffers, tree stage        646                     --                      46
+hold buffers, final             3,411                   3,328                   3,307
+latest register at SS           273.6 ps                --                      280.6 ps
+skew across 8,525 flops         37.9 ps                 --                      40.1 ps
+top on these views              t33                     t34                     t35
+==============================  ======================  ======================  ======================
+
+The same flow with the constraints of e10 gives e10's ``final.def`` byte for byte, so the differences come from the
+budget. e12 saves 104 hold buffers a partition, but its placement and tree came out otherwise, and the top rebuilt
+on its views (t35, ``top_closure.rst``) missed the block skew target. t34 read e11's floors on the flow's
+parasitics: ``scan_in`` came 1.4 ps sooner than e11's budget of 35 ps in ``capture``, so e12 took 30 ps there. The
+partition stays at e10's layout, and its constraints keep 30 ps and now state the offset and the floors (commit
+4192f6b).
+
+A trim of the partition's hold buffers, as the top's ECO does, was tried on e10's routed partition (uncommitted,
+build ``eng_trim``): the ECO's hold round pads 1,034 ends that already meet the margin (the router reports them as
+meeting hold too narrowly for coupling and variation, and pads them unless the margin is set under 0), and the top's
+trim with a 3 ps reserve then takes 653 of the 3,411 buffers off. A second hold round after the trim padded the
+narrow ends again (3,766 buffers in all); without it the partition kept 2,758 with the flow's hold at +7.2 ps
+against +9.0 ps. Neither went through sign-off, and neither is in release 1.4.

@@ -67,14 +67,22 @@ t31    68540e5    t29 with the trim                        sign-off  +22.5      
 t32    81db8fd    AHB-Lite inputs padded to 30 ps          sign-off  +22.5      0         -6.6      --    fab reset synchronizer
 t33    bc52cb0    every fab_clk end padded to 30 ps        sign-off  +22.5      0         +3.0      --    slack passes, 4,185 bufs
 rec    bc52cb0    whole --record, top t33                  sign-off  +22.5      0         +3.0      pass  SIGNOFF PASS
+e11    --         input hold budget 40 ps, scan_in 35      ECO       +44.2      0         +8.6      0     3,328 hold bufs
+t34    --         top on e11's views                       ECO       +19.8      0         +7.6      0     scan_in 1.4 ps early
+e12    e85c6e9    input hold budget 38 ps, scan_in 30      ECO       +48.4      0         +9.0      0     3,307 hold bufs
+t35    e85c6e9    top on e12's views                       sign-off  +18.1      0         +3.4      --    skew 57.1, not taken
+rel    4192f6b    release 1.4, partition, --release        sign-off  +145.1     0         +7.8      pass  SIGNOFF PASS
+rel    4192f6b    release 1.4, top, --release              sign-off  +22.5      0         +3.0      pass  SIGNOFF PASS
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit, but for t14, t15, t20 to t23, t25, t26 and e10b, which were not taken (``top_closure.rst``,
+commit, but for t14, t15, t20 to t23, t25, t26, e10b, e11, e12, t34 and t35, which were not taken (``top_closure.rst``,
 ``engine_closure.rst``). Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all
-with free tracks. Records: ``engine_closure.rst`` (e1 to e10), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst``
-(t3 to t33 and the releases), ``function.rst`` (bench, coverage and mutants), ``hold_buffers.rst`` (hold buffers by
+with free tracks. Records: ``engine_closure.rst`` (e1 to e12), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst``
+(t3 to t35 and the releases), ``function.rst`` (bench, coverage and mutants), ``hold_buffers.rst`` (hold buffers by
 cause, t7, release 1.0, t24, e10 and t33), ``views.rst`` (the hand-off views and their read-back), ``power.rst``
 (power and the IR sum, t7 to t33). ``signoff.csv`` holds the figures of the whole sign-offs of both levels with
 ``--record`` on the builds of e10 and t33 (rows ``rec``, flow of commit bc52cb0); ``signoff_btree_engine.txt`` and
-``signoff_btree_top.txt`` are excerpts of those two runs.
+``signoff_btree_top.txt`` are excerpts of those two runs. ``signoff_release_1_4.txt`` is an excerpt of release 1.4's run (one ``make signoff
+SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of commit 4192f6b, which rebuilt the layouts of e10 and t33
+byte for byte), with its own checks.
