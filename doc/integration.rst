@@ -12,19 +12,15 @@ because the top's views and layout refer to it. Signals and clocks use M1 to M7 
 the top and M1 to M6 in the partition. M8 and M9 carry supply only.
 
 The sizes are derived in :doc:`specification`, and the ports, registers and resets
-are defined in :doc:`interface`. Figures marked as the release run's come from the
-sign-off of release 1.0 (commit f274fff), except where they are named as release
-1.2's. Release 1.2 (commit 5953db8), the final run, rebuilds the top's clock tree
-(the clock gates beside their registers, fed through runs of placed stages, and the
-top aimed at the partitions' mean register) on the same partition; the clock and
-port figures below are its own.
+are defined in :doc:`interface`. The delivered layout is that of release 1.4 (commit
+4192f6b), which holds the partition of run e10 and the top of run t33. Each measured
+figure below names the run or release that made it.
 
 Pins
 ----
 
 Pins sit on a pitch of 0.192 um, on M5 on the north and south edges and on M4 on the
-east and west edges. Positions are pin centres in the routed layout of the release
-run, which has the same pins as t10.
+east and west edges. Positions are pin centres in the routed layout of t33.
 
 .. list-table::
    :header-rows: 1
@@ -213,10 +209,9 @@ Port timing
 The constraints give every interface an outside budget. The input and output delays
 count from the register whose clock arrives nearest the mean arrival at the block's
 registers, at each corner, so a budget is measured from the clock as the block's
-registers see it (618.3 ps after the ``core_clk`` pin at SS in release 1.2), not
-from the pin. The constraints pick that register with ``at_mean_arrival``, which they
-source from ``/opt/signoff/sdc.tcl``. The chip team needs that file to read the
-block's constraints.
+registers see it, not from the pin. The constraints pick that register with
+``at_mean_arrival``, which they source from ``/opt/signoff/sdc.tcl``. The chip team
+needs that file to read the block's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -253,42 +248,14 @@ block's constraints.
      - 5,000 and 0
      - 5,000 and 0
 
-Inputs are driven by a BUFx4 and outputs see 5 fF. The reference registers of
-release 1.2 at SS are ``u_read_arbiter.u_round_robin.priority_mask[4]`` for
-``core_clk`` (618.3 ps) and ``u_ahb_slave.access_request`` for ``fab_clk`` (610.1 ps).
-Timed flat, with the partitions' registers counted, the ``core_clk`` reference lies
-about 22 ps earlier (see Open items).
+Inputs are driven by a BUFx4 and outputs see 5 fF. Timed flat, the mean arrival also
+counts the partitions' registers, as described under Port windows in
+:doc:`specification`.
 
-The margins that release 1.2 leaves are below. Each is the worst slack among the
-endpoints whose worst path starts or ends at the interface's pins, with setup read at
-SS in ``func`` and hold at FF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Interface
-     - Setup, inputs and outputs (ps)
-     - Hold in ``func``, inputs and outputs (ps)
-     - Hold in ``shift`` and ``capture``, inputs and outputs (ps)
-   * - ``rdma_``
-     - +8.0 and +94.3
-     - +36.6 and +76.5
-     - +5.8 and +76.7
-   * - ``qm_``
-     - +25.1 and +244.4
-     - +51.1 and +93.6
-     - +20.3 and +93.8
-   * - ``ahb_``
-     - +408.3 and +767.0
-     - +55.0 and +152.0
-     - +43.2 and +132.6
-
-Every end meets setup and hold. The thinnest are the transport's inputs: the response
-data pins keep 8.0 ps of setup at SS (``rdma_rsp_data[311]``), and ``rdma_rsp_data[0]``
-5.8 ps of hold at FF in ``shift`` and ``capture``, behind two pads and hold buffers in
-SLVT. The transport's budget of 765 ps has no room to spare. (Release 1.0 missed hold
-on ``rdma_rsp_data[0]`` by 4.8 ps.)
+Every end of the top meets setup and hold at every mode and corner in its sign-off of
+t33. Timed flat with the partitions of e10, on the parasitics that each level's
+sign-off wrote, every path passes, with a worst setup slack of +15.1 ps at SS in
+``func`` and a worst hold slack of +3.1 ps at FF.
 
 Transport
 ---------
@@ -418,32 +385,25 @@ The static IR limit of 3% is shared between the levels, 2% (14 mV) for the top a
      - VSS
      - Run
    * - ``btree_top``
-     - 1.40%
+     - 1.29%
      - 1.42%
-     - Release 1.2 (commit 5953db8), worst VDD drop at ``clock_branch_3`` and VSS at
-       ``u_engine4`` (release 1.0: 1.29% and 1.42%)
-   * - ``btree_engine``
-     - 0.52%
-     - 0.53%
-     - e7
+     - t33 (release 1.4)
    * - ``btree_engine``
      - 0.80%
      - 0.53%
-     - e9 (commit cac2a70), at a tag memory, repeated by the release run
-   * - Sum with e9
-     - 2.19%
+     - e10 (release 1.4)
+   * - Sum
+     - 2.08%
      - 1.95%
      - against 3%
 
-The top's IR figures are those of release 1.2, and the partition's are those of e9,
-whose layout the release runs repeat. They rest on sign-off's power at TT (356.6 mW
-for the block in release 1.2 and 42.35 mW a partition in e9), which
-adds the specification's SRAM estimates of 20.6 mW a partition to the power that the
-libraries give.
+The drops rest on sign-off's power at TT (353.6 mW for the block in t33 and 42.3 mW
+a partition in e10), which adds the specification's SRAM estimates of 20.6 mW a
+partition to the power that the libraries give.
 
 The power of each level over the sustained workload's measurement window (6,927
 cycles of ``+test=workload``) is recorded in ``runs/power.rst``, on the partition of
-e7 and the top of t7. The top is timed flat, with each partition's netlist and
+e10 and the top of t33. The top is timed flat, with each partition's netlist and
 parasitics in place. The memories count with their typical Liberty view at both
 corners (2.42 mW each), without the SRAM estimates. The shares are of each row's
 total, and the clock tree is the buffers and clock gates that drive only clock nets.
@@ -464,48 +424,48 @@ total, and the clock tree is the buffers and clock gates that drive only clock n
      - Hold buffers
    * - ``btree_engine``
      - TT
-     - 19.31
-     - 1.94
-     - 0.914
-     - 22.17
-     - 76.3%
-     - 8.8%
-     - 9.6%
-     - 0.5%
+     - 19.08
+     - 2.13
+     - 0.925
+     - 22.14
+     - 76.4%
+     - 8.9%
+     - 9.5%
+     - 0.2%
    * - ``btree_engine``
      - SS
-     - 18.62
-     - 1.52
-     - 1.024
-     - 21.16
-     - 79.9%
-     - 7.2%
-     - 8.1%
-     - 0.5%
+     - 18.47
+     - 1.67
+     - 1.105
+     - 21.24
+     - 79.6%
+     - 7.5%
+     - 8.0%
+     - 0.2%
    * - ``btree_top``
      - TT
-     - 161.95
-     - 27.33
-     - 7.372
-     - 196.65
-     - 68.8%
+     - 159.27
+     - 26.47
+     - 7.425
+     - 193.16
+     - 70.1%
      - 9.4%
-     - 10.7%
-     - 1.1%
+     - 10.8%
+     - 0.6%
    * - ``btree_top``
      - SS
-     - 154.87
-     - 21.61
-     - 8.660
-     - 185.14
-     - 73.1%
-     - 7.8%
-     - 9.1%
-     - 1.0%
+     - 153.10
+     - 20.85
+     - 9.064
+     - 183.01
+     - 73.9%
+     - 8.0%
+     - 9.2%
+     - 0.5%
 
-With the SRAM estimates added as sign-off adds them, the partition comes to 42.8 mW
-and the block to 361.5 mW at TT. The simulation has no cell delays, so glitch power
-is not counted.
+With the SRAM estimates added as sign-off adds them, the partition comes to 42.7 mW
+and the block to 358.0 mW at TT (calculation: 22.14 + 20.6 and 193.16 + 8 x 20.6).
+The simulation has no cell delays, so glitch power is not counted.
 
 Scan
 ----
@@ -621,8 +581,8 @@ In the partition's pin order, ``rsp_data``, ``req_address``, ``req_rkey``,
 Open items and known limits
 ---------------------------
 
-Both levels are signed off (SIGNOFF PASS with the release bars, release 1.2). Two of
-the project's own figures stay open, and stand in ``signoff/pending``:
+Both levels are signed off (SIGNOFF PASS with the release bars, release 1.4). One of
+the project's own figures stays open, and stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -631,49 +591,34 @@ the project's own figures stay open, and stand in ``signoff/pending``:
    * - Item
      - Figure and cause
    * - Block clock (``own_clock_top``)
-     - Skew 75.2 ps and insertion 691.9 ps at SS (release 1.2; release 1.1 82.3 and
-       698.3 ps) against 50 ps and 500 ps, missed in every attempt. RVT clock stages
-       take 45 to 65 ps at SS, the partition's own tree 338 ps and the top's run to the
-       partitions' pins about 340 ps. Response router columns 1 and 2 are balanced to
-       registers of theirs that stand in the row channel, and come 32 to 51 ps after
-       the aim.
-   * - Flat timing (``own_flat_timing``)
-     - With both netlists and the flow's extraction of both levels (release 1.2), every
-       path passes at every mode and corner. On the parasitics that each level's
-       sign-off wrote for the same layouts (``own-flat-timing-signoff``) the port paths
-       miss: setup -0.6 ps at SS in ``func`` on ``rdma_up``, hold -6.9 ps at FF and
-       -4.0 ps at TT in ``shift`` and ``capture`` on ``rdma_req_ready`` into
-       ``entry_valid[0]``. Flat, the budgets count from a partition's register, and
-       sign-off's extraction puts 13 of the top's 27 clock groups, the read arbiter's
-       among them, 13.6 to 31.0 ps later against the partitions than the flow's
-       extraction, by which the tree was balanced (``runs/top_closure.rst``).
+     - The skew meets its target of 50 ps, and the insertion delay misses its target
+       of 500 ps at SS (t33, figures under `Clocks`_). The partition's own tree and
+       the top's run from the pin to the partition pins take about half of the
+       insertion each, as derived under Clock tree in :doc:`specification`.
 
 These limits of the delivered views and layout are known:
 
-* The ECO's pad step judges an SLVT swap on the end that it pads, and from commit
-  cb29faf pads again, without a swap, any end padded before whose hold the swap took
-  below the margin. On release 1.2's layout no end fell (the top rebuilt from cb29faf
-  gives the same ``9_eco.def``); an end that the second padding cannot mend stays as
-  it is, and only sign-off's hold check would show it.
+* The ECO's pad step judges an SLVT swap on the end that it pads, and pads again,
+  without a swap, any end padded before whose hold the swap took below the margin.
+  An end that the second padding cannot mend stays as it is, and only sign-off's hold
+  check would show it.
 * The router writes the nets under the wide clock rule (the trunk, the branches and
   the ``scan_clk`` route) and the widened column broadcasts at the layer's least
   width. Their timing and slew figures stand on minimum-width wire.
-* The merged top GDS holds 187 cells twice, under a ``$1`` suffix (178 kit cells and
-  9 vias, such as ``AND2x2_ASAP7_75t_L$1``). These are the partition's copies of
-  cells that the top also uses. Their shapes match, but a reader that goes by cell
-  names counts them as distinct cells.
+* The merged top GDS holds cells twice, under a ``$1`` suffix (187 in the views of
+  t7, 178 kit cells and 9 vias, such as ``AND2x2_ASAP7_75t_L$1``). These are the
+  partition's copies of cells that the top also uses. Their shapes match, but a
+  reader that goes by cell names counts them as distinct cells.
 * The ``func`` timing views of both levels are written with ``scan_en`` free, as the
   flow times them, rather than held at 0.
 * In the top's ``func`` views the path exceptions given with ``-to`` (the bounds and
   false paths between ``core_clk`` and ``fab_clk``) are left out, so the models of
   those crossings can be tighter than the constraints.
-* 54 outputs of the top (``qm_cpl_data[127:99]``, ``rdma_req_data[127:103]``) and 2 of
-  the partition (``cpl_record[83]``, ``cpl_record[87]``) are tied low and have no
-  timing arc in any view.
+* 54 outputs of the top (``qm_cpl_data[127:99]``, ``rdma_req_data[127:103]``) are
+  constants, all 0 except ``rdma_req_data[120]``, which is 1 because the length field
+  is always 256. Two outputs of the partition (``cpl_record[83]``, ``cpl_record[87]``)
+  are tied low. None of these has a timing arc in any view.
 * The SDC files of the views source ``/opt/signoff/sdc.tcl``.
 
-In the release runs the top's DRC check ran 258 rules on the partition grid of e9,
-which removes the vias that gave 10 M4 spacing markers at a memory's pin edge in t7.
-In release 1.2 it covered 585 of the die's 2,925 windows and found no marker outside
-the 13 rules that stock blocks also break. No pin exceeds its slew limit, and the worst is
-``u_engine7/rsp_data[186]`` at 298.9 ps against 310.4 ps at SS.
+In release 1.4 (t33) the top's DRC check ran on the deck's sample of 585 of the die's
+2,925 windows and passed, and its electrical check found no pin over its slew limit.

@@ -284,7 +284,8 @@ is 12, so slots 0 to 11 exist.
      - ``clk``
      - Synchronous reset, active low, from the top's distribution register. Low for
        at least 15 ``core_clk`` cycles when ``core_rst_n`` is held low for its minimum
-       of 16.
+       of 16. From the second edge after ``rst_n`` falls until it rises,
+       ``req_valid``, ``cpl_valid``, ``disp_credit`` and the ``evt_`` outputs are 0.
    * - ``rsp_valid``
      - in
      - 1
@@ -636,7 +637,8 @@ skid.
 Lookups complete in any order, including ``NO_TREE`` completions, which can overtake
 earlier lookups. The request ID identifies them, and the block does not check it.
 Which engine takes a lookup is chosen in round robin among the engines that hold
-context credits, and the engine field of the completion shows the choice.
+context credits, starting at engine 0 after a core reset. ``NO_TREE`` lookups and
+events do not move it. The engine field of the completion shows the choice.
 
 Response beats
 ~~~~~~~~~~~~~~
@@ -677,8 +679,10 @@ ignores that engine's ``req_valid`` or ``cpl_valid`` for the next two cycles.
 ``disp_valid`` carries one lookup in each cycle in which it is 1, and
 ``disp_root_write`` and ``disp_invalidate`` one event. No two of the three are 1 in
 one cycle, and the events reach all eight engines at the same edge.
-``disp_credit`` pulses once for each context freed. ``cfg_`` are levels. ``evt_``
-are one-cycle pulses, at most one of each kind a cycle from each engine.
+``disp_credit`` pulses once for each context freed. After a reset the dispatcher
+holds 64 context credits for each engine, and ``disp_credit`` pulses only for
+contexts freed after that. ``cfg_`` are levels. ``evt_`` are one-cycle pulses, at
+most one of each kind a cycle from each engine.
 
 Registers
 ---------

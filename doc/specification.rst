@@ -206,9 +206,10 @@ Moves 3, 4 and 6 are steps. The step counter counts them over the whole lookup, 
 the retry counter is cleared whenever a step is taken. A step is not taken when the
 step counter already equals the step limit. If the lookup has then used the cache at
 least once and has not yet made its bypass restart, it restarts from the root with
-the cache bypassed and the step counter cleared. This happens once per lookup.
-Otherwise the lookup completes with ``STEP_LIMIT``. The retry and step limits come
-from the ``LIMITS`` register.
+the cache bypassed and the step and retry counters cleared. Otherwise the lookup
+completes with ``STEP_LIMIT``. The bypass restart happens once per lookup. A restart
+at the low fence is not the bypass restart. The retry and step limits come from the
+``LIMITS`` register.
 
 A lookup that is bypassed (after a restart of either kind, or when a root write
 marks it) makes no tag lookup and fills nothing until it completes. The root address
@@ -418,12 +419,13 @@ may be added to the loop without first being entered here.
      - Outside the block
 
 The loop takes 7 cycles (calculation: edge 8 - edge 1) against the limit of 9,
-without contention. Edge 7 is the longest boundary path, about 455 um from a
-south-row engine (calculation: 151 um over the row channel and the north engine,
+without contention. A restart takes 9 cycles, because the root address is read again
+from the context SRAM first. Edge 7 is the longest boundary path, about 455 um from
+a south-row engine (calculation: 151 um over the row channel and the north engine,
 25 um into the north strip, 278 um along it from the middle of column 0 to the
 centre). A column request register there would make the loop 8 cycles. It was not
-needed, since flat timing of run t7 at the slow corner left +70.7 ps on the worst
-of these paths (``u_engine0`` to the read arbiter's skid).
+needed, since flat timing of run t7 at the slow corner left +70.7 ps on the worst of
+these paths (``u_engine0`` to the read arbiter's skid).
 
 Throughput
 ~~~~~~~~~~
@@ -1102,15 +1104,15 @@ power is taken, 1% of 0.7 V is 7 mV.
    * - ``btree_top``
      - M9 supply sources to the partitions' M6 straps
      - 2%, 14 mV
-     - VDD 1.94%, VSS 2.10% (t7, open)
+     - VDD 1.29%, VSS 1.42% (t33, release 1.4)
    * - ``btree_engine``
      - M6 pins to the cells
      - 1%, 7 mV
-     - 0.53% (e7)
+     - VDD 0.80%, VSS 0.53% (e10, release 1.4)
    * - Sum
      -
      - 3%
-     - 2.63% on VSS
+     - VDD 2.08%, VSS 1.95%
 
 The top takes the larger share because its grid carries the whole block's current,
 357 mW at the typical corner in the whole sign-off of run t7 (510 mA at 0.7 V), from
