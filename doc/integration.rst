@@ -314,8 +314,18 @@ can be cached.
 
 Cached inner nodes are not read again while they stay valid. The engines correct for
 stale inner nodes through sibling steps, restarts and the bypass restart, but they
-cannot notice a node whose memory has been freed or reused. Before node memory is
-freed or reused, software must write ``COMMAND.CACHE_INVALIDATE`` or commit a root.
+cannot notice a node whose memory has been freed or reused. Software frees or reuses
+node memory in these steps:
+
+1. Unlink the nodes in the writer order.
+2. Write ``COMMAND.CACHE_INVALIDATE`` or commit a root.
+3. Wait until every lookup taken at ``qm_req`` before that write's data phase ended
+   has completed, because such a lookup can still read any node reachable from the
+   images it has already read. From the write on, these lookups fill no line.
+4. Free or reuse the memory.
+
+An invalidate costs as much as a root commit: every lookup in flight reads the rest
+of its path from the transport, so frees are best batched.
 
 Power
 -----

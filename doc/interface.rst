@@ -381,19 +381,19 @@ is 12, so slots 0 to 11 exist.
      - 3
      - south
      - ``clk``
-     - Tree index of a lookup or of a root write
+     - Tree index of a lookup, not read with an event
    * - ``disp_root_write``
      - in
      - 1
      - south
      - ``clk``
-     - One-cycle root-write event
+     - One-cycle root-write event, for a root commit or a cache invalidate
    * - ``disp_invalidate``
      - in
      - 1
      - south
      - ``clk``
-     - One-cycle invalidate event
+     - One-cycle invalidate event, held low by the top
    * - ``disp_credit``
      - out
      - 1
@@ -738,7 +738,8 @@ the core is in reset.
      - 0
      - WO
      -
-     - Writing 1 sends an invalidate event
+     - Writing 1 sends a cache invalidate, which reaches the engines as a
+       root-write event
    * -
      -
      - ``COUNTER_CLEAR``
@@ -1157,19 +1158,17 @@ as reading the line until the cache reader has read beat 3 from the data SRAMs.
        that read does not fill. Only the owner writes the line. It ends valid with
        the owner's image, or not valid if the owner's version check failed, a beat
        had an error, or its fill permit was cleared.
-   * - A cache invalidate and a fill
-     - The invalidate clears every fill permit. A fill under way keeps writing its
+   * - A cache invalidate or root write and a fill
+     - The event clears every fill permit. A fill under way keeps writing its
        beats, so the line stays claimed, but it does not set the line valid. An
-       invalidate at the edge of an owner's beat-3 valid set wins. A claim in the
-       invalidate's cycle is granted and never sets the line valid.
-   * - A root write and a fill
-     - As a cache invalidate. In addition every lookup already in the engine is
-       bypassed from then on and claims nothing.
+       event at the edge of an owner's beat-3 valid set wins. A claim in the
+       event's cycle is granted and never sets the line valid. Every lookup already
+       in the engine is bypassed from then on and claims nothing.
    * - A cache invalidate or root write and a hit
      - A hit decided in E3 in the event's cycle, and every read of a line after a
        hit, finishes from the line, whose data no claim can overwrite while it is
-       read. From the next cycle no line is valid until a fill from a read issued
-       after the event sets it.
+       read. From the next cycle no line is valid until a lookup that arrived after
+       the event fills it.
    * - A stale-line clear and a valid set on one line at one edge
      - The clear wins and ``FILLS`` does not count the fill. A stale-line clear of
        a line that another slot is filling has no effect on that fill.
@@ -1204,9 +1203,11 @@ performed while the core is out of reset.
        8-bit counter runs on and wraps, and the lookup ends at the new limit after up
        to 255 more re-reads or steps, unless it completes first.
    * - ``COMMAND.CACHE_INVALIDATE``
-     - The event travels in order with lookups. Lookups in flight complete normally
-       and can still hit lines filled by reads issued after the event. No read issued
-       before the event sets a line valid.
+     - The event travels in order with lookups. Lookups dispatched before it
+       complete normally, from the event on with the cache bypassed, so after the
+       event's cycle they neither hit nor fill a line. Only lookups dispatched after
+       it fill lines. A lookup taken at ``qm_req`` before the write's data phase ends
+       may fall on either side.
    * - ``COMMAND.COUNTER_CLEAR``
      - No effect on lookups
    * - ``ROOT_ADDR_LO``, ``ROOT_ADDR_HI``, ``ROOT_RKEY``
@@ -1257,8 +1258,9 @@ transfer at the pins.
        with ``rdma_up`` = 1.
      - No effect
    * - AHB-Lite
-     - ERROR, or OKAY if the slave saw the acknowledge before it saw the reset. A
-       write that took effect is undone by the reset.
+     - ERROR, or OKAY if the slave saw the acknowledge before it saw the reset. The
+       core performs no access in reset, so an OKAY read returns the value read
+       before the reset. A write that took effect is undone by the reset.
      - The slave returns to idle with ``ahb_hreadyout`` = 1 and OKAY. A crossing cut
        off takes effect with its own address and data or not at all.
    * - Partition boundary
@@ -1276,8 +1278,9 @@ Clock crossing
    * - Requests
      - Outcome
    * - An AHB access and a core-side change of its register
-     - The core performs the access in one cycle, the first in which the synchronized
-       request is 1 and the acknowledge is 0. A read returns the value of that cycle.
+     - The core performs the access in one cycle, the first out of reset in which the
+       synchronized request is 1 and the acknowledge is 0. A read returns the value
+       of that cycle.
        A counter event that lands in the same cycle is in a later read.
    * - An AHB access and the previous crossing's acknowledge
      - The slave holds the new access in wait states until it has seen the

@@ -211,8 +211,8 @@ completes with ``STEP_LIMIT``. The bypass restart happens once per lookup. A res
 at the low fence is not the bypass restart. The retry and step limits come from the
 ``LIMITS`` register.
 
-A lookup that is bypassed (after a restart of either kind, or when a root write
-marks it) makes no tag lookup and fills nothing until it completes. The root address
+A lookup that is bypassed (after a restart of either kind, or when a root write or
+cache invalidate marks it) makes no tag lookup and fills nothing until it completes. The root address
 for a restart is read again from the context SRAM.
 
 The completion reports the number of node images processed, counting each image
@@ -284,7 +284,9 @@ cycles. Each completion column register likewise takes one record
 every two cycles, because it is refilled only after the merge has taken its record.
 
 Root-table writes and cache invalidates leave the dispatcher as events on the same
-path as lookups, in order with them, each in a dispatch cycle of its own. An event
+path as lookups, in order with them, each in a dispatch cycle of its own. Both reach
+the engines as the root-write event on ``disp_root_write``, and ``disp_invalidate``
+is held low. An event
 takes the dispatch cycle ahead of a waiting lookup, and it needs no context credit, so
 a lookup that waits for a credit does not hold it back. A root write updates its entry
 at the edge at which the event enters the column registers. ``register_file`` raises
@@ -450,7 +452,8 @@ holds two words of each beat. A hit in E3 needs an equal tag, a valid line, a no
 below 2^48, ``CACHE_ENABLE`` set and a slot that is not bypassed.
 
 The rules below keep each valid line equal to one image of its node that passed
-the version check, read after the last invalidate or root write.
+the version check, read after the last invalidate or root write and filled by a
+lookup that arrived at the engine after the last root write.
 
 Claim
    A fill claims its line when beat 0 of a transport read of an inner node is in E2,
@@ -474,14 +477,18 @@ Hit
    not valid, so it cannot hit.
 Fill permit
    A slot's permit is set when its read is issued and cleared by an invalidate
-   or root-write event. The clear wins over an issue at the same edge.
+   or root-write event. The clear wins over an issue at the same edge. A bypassed
+   slot claims no line, so a permit set again after a root write fills nothing.
 Invalidate event
    All line valid flops and all fill permits are cleared. The clear wins over an
    owner's beat-3 valid set at the same edge, so a fill whose check passes in the
-   event's cycle leaves its line not valid.
+   event's cycle leaves its line not valid. A lookup already in the engine sets its
+   permit again at its next read issue, so this event alone does not stop it from
+   filling. The top therefore holds ``disp_invalidate`` low.
 Root-write event
    The same as an invalidate, and in addition each context already in the engine,
-   waiting or in a slot, is marked cache-bypassed until it completes. A lookup that
+   waiting or in a slot, is marked cache-bypassed until it completes, so no lookup
+   that was in the engine at the event sets a line valid after it. A lookup that
    arrives after the event is not marked, and the event acts on all trees alike.
 Stale parents
    When a slot descends from a node that came from the cache, it records that line
@@ -807,8 +814,8 @@ adjustment for the supply straps and cell access.
      - 34.2 um
      - 50 um, 68%
    * - South
-     - About 577. The dispatch spine 189 (64 key, 64 root, 32 remote key, 16 ID,
-       3 tree, 8 valids, 2 events), two column completion buses 2 x 99, 4 context
+     - About 576. The dispatch spine 188 (64 key, 64 root, 32 remote key, 16 ID,
+       3 tree, 8 valids, 1 event), two column completion buses 2 x 99, 4 context
        credits, 17 ``cfg_``, 28 ``evt_``, and 141 for the root-table write and the
        register read.
      - 21.1 um

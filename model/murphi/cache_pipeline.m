@@ -373,6 +373,7 @@ procedure clock(arrive: boolean; dispatch: dispatch_t; var tree: tree_t;
           n.lines[l].data[b] := o.compare.ident;
           if b = 3 then
             if decision != REREAD & sl.permit then
+              assert !sl.old "lookup dispatched before a root write filled a line";
               n.lines[l].valid := true;
               cover "line filled" true;
             end;
@@ -571,7 +572,9 @@ procedure clock(arrive: boolean; dispatch: dispatch_t; var tree: tree_t;
       end;
     end;
 
-    -- events act last, so their clears win over a fill that sets valid at the same edge
+    -- events act last, so their clears win over a fill that sets valid at the
+    -- same edge. the top sends a cache invalidate as a root write and holds the
+    -- engine's own invalidate input low, which the INVALIDATE event models
     if dispatch = INVALIDATE | dispatch = ROOT_WRITE then
       for r: slot_t do
         cover "event during a fill" o.slots[r].state = READ & o.slots[r].filling;

@@ -75,7 +75,6 @@ module btree_top (
   wire [63:0]   column_disp_id;
   wire [11:0]   column_disp_tree;
   wire [3:0]    column_disp_root_write;
-  wire [3:0]    column_disp_invalidate;
   wire [7:0]    engine_disp_credit;
 
   wire [7:0]    engine_cpl_valid;
@@ -221,7 +220,6 @@ module btree_top (
     .column_id         (column_disp_id),
     .column_tree       (column_disp_tree),
     .column_root_write (column_disp_root_write),
-    .column_invalidate (column_disp_invalidate),
     .notree_valid      (notree_valid),
     .notree_id         (notree_id),
     .notree_tree       (notree_tree),
@@ -330,7 +328,7 @@ module btree_top (
     .disp_id          (column_disp_id[15:0]),
     .disp_tree        (column_disp_tree[2:0]),
     .disp_root_write  (column_disp_root_write[0]),
-    .disp_invalidate  (column_disp_invalidate[0]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[0]),
     .cpl_valid        (engine_cpl_valid[0]),
     .cpl_taken        (engine_cpl_taken[0]),
@@ -371,7 +369,7 @@ module btree_top (
     .disp_id          (column_disp_id[31:16]),
     .disp_tree        (column_disp_tree[5:3]),
     .disp_root_write  (column_disp_root_write[1]),
-    .disp_invalidate  (column_disp_invalidate[1]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[1]),
     .cpl_valid        (engine_cpl_valid[1]),
     .cpl_taken        (engine_cpl_taken[1]),
@@ -412,7 +410,7 @@ module btree_top (
     .disp_id          (column_disp_id[47:32]),
     .disp_tree        (column_disp_tree[8:6]),
     .disp_root_write  (column_disp_root_write[2]),
-    .disp_invalidate  (column_disp_invalidate[2]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[2]),
     .cpl_valid        (engine_cpl_valid[2]),
     .cpl_taken        (engine_cpl_taken[2]),
@@ -453,7 +451,7 @@ module btree_top (
     .disp_id          (column_disp_id[63:48]),
     .disp_tree        (column_disp_tree[11:9]),
     .disp_root_write  (column_disp_root_write[3]),
-    .disp_invalidate  (column_disp_invalidate[3]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[3]),
     .cpl_valid        (engine_cpl_valid[3]),
     .cpl_taken        (engine_cpl_taken[3]),
@@ -494,7 +492,7 @@ module btree_top (
     .disp_id          (column_disp_id[15:0]),
     .disp_tree        (column_disp_tree[2:0]),
     .disp_root_write  (column_disp_root_write[0]),
-    .disp_invalidate  (column_disp_invalidate[0]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[4]),
     .cpl_valid        (engine_cpl_valid[4]),
     .cpl_taken        (engine_cpl_taken[4]),
@@ -535,7 +533,7 @@ module btree_top (
     .disp_id          (column_disp_id[31:16]),
     .disp_tree        (column_disp_tree[5:3]),
     .disp_root_write  (column_disp_root_write[1]),
-    .disp_invalidate  (column_disp_invalidate[1]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[5]),
     .cpl_valid        (engine_cpl_valid[5]),
     .cpl_taken        (engine_cpl_taken[5]),
@@ -576,7 +574,7 @@ module btree_top (
     .disp_id          (column_disp_id[47:32]),
     .disp_tree        (column_disp_tree[8:6]),
     .disp_root_write  (column_disp_root_write[2]),
-    .disp_invalidate  (column_disp_invalidate[2]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[6]),
     .cpl_valid        (engine_cpl_valid[6]),
     .cpl_taken        (engine_cpl_taken[6]),
@@ -617,7 +615,7 @@ module btree_top (
     .disp_id          (column_disp_id[63:48]),
     .disp_tree        (column_disp_tree[11:9]),
     .disp_root_write  (column_disp_root_write[3]),
-    .disp_invalidate  (column_disp_invalidate[3]),
+    .disp_invalidate  (1'b0),
     .disp_credit      (engine_disp_credit[7]),
     .cpl_valid        (engine_cpl_valid[7]),
     .cpl_taken        (engine_cpl_taken[7]),

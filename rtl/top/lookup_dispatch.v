@@ -26,7 +26,6 @@ module lookup_dispatch (
   output wire [63:0]   column_id,
   output wire [11:0]   column_tree,
   output reg  [3:0]    column_root_write,
-  output reg  [3:0]    column_invalidate,
 
   output reg           notree_valid,
   output reg  [15:0]   notree_id,
@@ -212,16 +211,16 @@ module lookup_dispatch (
     end
   end
 
-  // lookups and table events share the column registers
+  // lookups and table events share the column registers; a root commit and a cache invalidate both reach the
+  // engines as their root-write event, which clears every line and fill permit and marks every lookup already in
+  // the engine cache-bypassed, so none of them fills a line after the event
   always @(posedge clk) begin
     if (!rst_n) begin
       engine_disp_valid <= 8'd0;
       column_root_write <= 4'd0;
-      column_invalidate <= 4'd0;
     end else begin
       engine_disp_valid <= grant;
-      column_root_write <= {4{root_write}};
-      column_invalidate <= {4{invalidate}};
+      column_root_write <= {4{command}};
     end
   end
 

@@ -86,7 +86,9 @@ module register_file (
     .sync_out (request_synced)
   );
 
-  assign access = request_synced & ~access_acknowledge;
+  // no access in reset: the read data of an access acknowledged before the reset stays as read until the slave
+  // has loaded it, and no write lands in a reset cycle
+  assign access = request_synced & ~access_acknowledge & rst_n;
   assign write_access = access & access_write;
 
   always @(posedge clk) begin
