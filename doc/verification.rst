@@ -109,7 +109,12 @@ random state. All twelve pass in both, and the Verilator runs of commit 79476d6 
        lines kept, and ``CACHE_INVALIDATE``. With the other engines holding all their
        contexts, two fills of one line with beats arriving A0 B0 A1 B1 A2 B2 B3 A3,
        and fill claims aimed at a line being read after a hit, made by sweeping the
-       arrival of a second read's beat 0 over six offsets around the hit.
+       arrival of a second read's beat 0 over six offsets around the hit. A node
+       unlinked and its memory reused after a ``CACHE_INVALIDATE``, once with a lookup
+       in a slot on each engine and once with one waiting in each context queue, the
+       root's read answered 600 cycles late. ``FILLS`` does not move until those
+       lookups complete, and lookups after the reuse find the new value on every
+       engine.
    * - ``writer``
      - A concurrent writer appending keys and splitting nodes under the lock and
        version order while lookups run, with no ``STEP_LIMIT`` completion allowed.
@@ -131,8 +136,9 @@ random state. All twelve pass in both, and the Verilator runs of commit 79476d6 
      - Reset value, access and side effect of each register field, unlisted offsets,
        ERROR for all other sizes and for unaligned accesses, IDLE and BUSY, bursts,
        back-to-back accesses, root staging and ``ROOT[t]`` read-back, counters after
-       traffic and ``COUNTER_CLEAR``. An invalidate while inner-node reads are
-       outstanding, and a root write during lookups on a tree rebuilt in place, with
+       traffic and ``COUNTER_CLEAR``. An invalidate while every slot holds an inner-node
+       read and a lookup waits in each context queue, with ``FILLS`` unchanged until
+       they complete, and a root write during lookups on a tree rebuilt in place, with
        no lookup after the commit returning a result of the old tree. Last, a
        ``capture`` phase: ``core_clk`` and ``fab_clk`` stopped, ``test_mode`` = 1 and
        both trees on ``scan_clk``, with register writes and reads, counters and
@@ -148,7 +154,10 @@ random state. All twelve pass in both, and the Verilator runs of commit 79476d6 
        nine ``fab_clk`` edges after ``core_rst_n`` rises, the reset values and an idle
        transport checked after each. Core resets in mid-traffic at random points and
        lengths. An AHB write during a reset, refused. A core reset in each of 32
-       cycles of a register write crossing.
+       cycles of a register write crossing. A core reset 0 to 13.5 core cycles after
+       the address phase of a read of ``STATUS``, ``LOOKUPS`` and ``LIMITS``, each read
+       ending ERROR or OKAY with the value before the reset, and of a write of
+       ``LIMITS``, which then reads its reset value.
    * - ``fab_reset``
      - Fab resets of the minimum length with an AHB write at each of the first eight
        ``fab_clk`` edges after ``fab_rst_n`` rises, checked against the edges given
@@ -209,7 +218,8 @@ requests collide, and the table gives what each leaves out. Rows P1 to P3 of
        Arbitration between equal requesters and the transport's delays are free
        choices.
      - A valid line holds four beats of one checked image of its tag's node, read
-       after the last event. Only the owner writes a line. A hit reads one image,
+       after the last event. No lookup that was in the engine at a root write sets
+       a line valid. Only the owner writes a line. A hit reads one image,
        and no claim takes a line between a hit and its last read. The tag port has
        one user a cycle. No deadlock.
      - The top, credits and the path from the pins to E1, node contents, keys and
@@ -249,6 +259,7 @@ that it was meant to break:
 * no permit check at beat 3,
 * a root tag read beside a beat 0,
 * a root write without the bypass marking,
+* the same with the hit check taken out, which fails the fill check,
 * a cache read during a fill write.
 
 Project scripts

@@ -661,6 +661,7 @@ module btree_tb;
     int        engine;
     bit        parked;
     bit        other_at_completion;
+    string     label;
   endclass
 
   lookup_c   qm_queue [$];
@@ -711,6 +712,7 @@ module btree_tb;
     l.engine = -1;
     l.parked = 1'b0;
     l.other_at_completion = 1'b0;
+    l.label = "";
     return l;
   endfunction
 
@@ -823,6 +825,7 @@ module btree_tb;
     nodes_total += count;
     what = $sformatf("request %h key %h tree %0d: status %0d value %h nodes %0d engine %0d",
                      id, l.key, l.tree, status, value, count, engine);
+    if (l.label != "") what = {l.label, ", ", what};
     if (trace_reads) note($sformatf("completion %s", what));
     if (tree != l.tree) fail($sformatf("%s; tree field %0d", what, tree));
     if (status != FOUND && value != 64'h0) fail($sformatf("%s; value not 0 for a status other than FOUND", what));
@@ -1337,11 +1340,16 @@ module btree_tb;
 
   // resets
 
-  task automatic core_reset(input int cycles);
+  // a delay of 0 or more starts the reset that long after the call instead of at a random point of a core cycle
+  task automatic core_reset(input int cycles, input real delay = -1.0);
     real offset;
-    offset = core_period * real'(urange(0, 1, 9)) / 10.0;
-    @(posedge core_clk);
-    #(offset);
+    if (delay < 0.0) begin
+      offset = core_period * real'(urange(0, 1, 9)) / 10.0;
+      @(posedge core_clk);
+      #(offset);
+    end else begin
+      #(delay);
+    end
     core_rst_n = 1'b0;
     #(core_period * real'(cycles));
     core_rst_n = 1'b1;

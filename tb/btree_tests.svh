@@ -64,6 +64,7 @@
 
   // every engine but one fills its 64 contexts with lookups whose reads the transport holds
   localparam int KEEP = 0;
+  localparam int SLOTS = 12;
 
   task automatic park();
     bit [63:0] keys [$];
@@ -624,6 +625,144 @@
     note("checked: hits (root hits included), no caching above 2^48, cache disable and invalidate, interleaved fills of one line, a hit waiting while another fill of its line arrives");
 
     cache_bursts();
+    reused_memory(1'b0);
+    reused_memory(1'b1);
+  endtask
+
+  // memory reused after an invalidate
+
+  localparam bit [63:0] REUSE_KEY   = 64'h0000_0000_0000_1234;
+  localparam bit [63:0] REUSE_STALE = 64'h0000_DEAD_0000_DEAD;
+
+  // root R over inner node X over leaf L, one lookup of a key in L on each engine, in a slot or in the context queue
+  // at the invalidate. Software unlinks X before the invalidate and reuses X and L once those lookups are done.
+  task automatic reused_memory(input bit queued);
+    bit [63:0] base;
+    bit [63:0] root;
+    bit [63:0] inner;
+    bit [63:0] copy;
+    bit [63:0] leaf;
+    bit [63:0] new_leaf;
+    bit [63:0] filler;
+    bit [63:0] old_value;
+    bit [63:0] new_value;
+    bit [63:0] keys [$];
+    bit [63:0] children [$];
+    bit [31:0] rkey;
+    bit [31:0] fills_event;
+    bit [31:0] fills_done;
+    bit [7:0]  engines_earlier;
+    bit [7:0]  engines_later;
+    longint    first;
+    node_t     image;
+    lookup_c   earlier [$];
+    lookup_c   later [$];
+    string     where;
+
+    where = queued ? "waiting in the context queue" : "in a slot";
+    base = queued ? 64'h0000_0073_0000_0000 : 64'h0000_0072_0000_0000;
+    rkey = queued ? 32'h7373_0006 : 32'h7272_0006;
+    root = base + 64'h200;
+    inner = base + 64'h300;
+    copy = base + 64'h400;
+    leaf = base + 64'h1000;
+    new_leaf = base + 64'h1100;
+    old_value = rand64(3);
+    new_value = rand64(3);
+    keys = '{REUSE_KEY - 64'd16, REUSE_KEY, REUSE_KEY + 64'd16};
+    children = '{rand64(3), old_value, rand64(3)};
+    put_node(leaf, 0, 64'h0, KEY_MAX, 64'h0, keys, children, rkey);
+    keys.delete();
+    children = '{leaf};
+    put_node(inner, 1, 64'h0, KEY_MAX, 64'h0, keys, children, rkey);
+    children = '{inner};
+    put_node(root, 2, 64'h0, KEY_MAX, 64'h0, keys, children, rkey);
+    tree_root[6] = root;
+    tree_rkey[6] = rkey;
+    commit_tree(6);
+    latency_min = 4;
+    latency_max = 20;
+    req_ready_pct = 100;
+
+    // every slot busy with a lookup of a leaf root whose read is held, so that the lookups of R wait behind them
+    if (queued) begin
+      filler = 64'h0000_0074_0000_0000;
+      keys = '{64'd10, 64'd20, 64'd30};
+      children = '{64'hF10, 64'hF20, 64'hF30};
+      put_node(filler, 0, 64'h0, KEY_MAX, 64'h0, keys, children, 32'h7474_0007);
+      tree_root[7] = filler;
+      tree_rkey[7] = 32'h7474_0007;
+      commit_tree(7);
+      hold_address[filler] = 1'b1;
+      for (int i = 0; i < 8 * SLOTS; i++) void'(submit(keys[i % 3], 3'd7, MODE_EXACT));
+    end else begin
+      hold_address[root] = 1'b1;
+    end
+    for (int e = 0; e < 8; e++) begin
+      lookup_c l;
+      l = submit(REUSE_KEY, 3'd6, MODE_FIXED);
+      l.expect_result.status = FOUND;
+      l.expect_result.value = old_value;
+      l.expect_result.count = 3;
+      earlier.push_back(l);
+    end
+    while (qm_queue.size() > 0) @(posedge core_clk);
+    wait_held(queued ? 8 * SLOTS : 8);
+    wait_cycles(20);
+    if (queued && find_read(root) >= 0) fail("a lookup of R left the context queue while every slot was busy");
+
+    // X unlinked, a copy in its place under R
+    nodes[copy] = nodes[inner];
+    node_rkey[copy] = rkey;
+    writer_update(root, set_word(nodes[root], 17, copy), 4);
+    invalidate();
+    reg_read(REG_FILLS, fills_event);
+
+    // old image of R, 600 cycles after the transport took the read
+    if (!queued) begin
+      first = cycle;
+      foreach (reads[t]) if (reads[t].address == root && reads[t].accept_cycle < first) first = reads[t].accept_cycle;
+      while (cycle < first + 600) @(posedge core_clk);
+    end
+    release_all();
+    foreach (earlier[i]) wait_done(earlier[i]);
+    wait_quiet();
+    wait_cycles(8);
+    reg_read(REG_FILLS, fills_done);
+    if (fills_done != fills_event) begin
+      fail($sformatf("FILLS rose from %0d to %0d after an invalidate, with only lookups running that were %s at the event",
+                     fills_event, fills_done, where));
+    end
+
+    // X over a new leaf, R over X again, other data in L
+    keys = '{REUSE_KEY - 64'd16, REUSE_KEY, REUSE_KEY + 64'd16};
+    children = '{rand64(3), new_value, rand64(3)};
+    put_node(new_leaf, 0, 64'h0, KEY_MAX, 64'h0, keys, children, rkey);
+    writer_update(inner, set_word(nodes[inner], 17, new_leaf), 4);
+    writer_update(root, set_word(nodes[root], 17, inner), 4);
+    image = nodes[leaf];
+    for (int v = 0; v < 3; v++) image = set_word(image, 17 + v, REUSE_STALE);
+    writer_update(leaf, image, 4);
+
+    for (int e = 0; e < 8; e++) begin
+      lookup_c l;
+      l = submit(REUSE_KEY, 3'd6, MODE_EXACT);
+      l.label = $sformatf("lookup after the reuse of X and L, their readers %s at the invalidate", where);
+      later.push_back(l);
+    end
+    foreach (later[i]) wait_done(later[i]);
+    engines_earlier = 8'h0;
+    engines_later = 8'h0;
+    foreach (earlier[i]) engines_earlier[earlier[i].engine] = 1'b1;
+    foreach (later[i]) engines_later[later[i].engine] = 1'b1;
+    if ((engines_earlier & ~engines_later) != 8'h0) begin
+      fail($sformatf("lookups after the reuse ran on engines %b, not on every engine of the earlier ones (%b)", engines_later,
+                     engines_earlier));
+    end
+    wait_quiet();
+    req_ready_pct = 80;
+    note($sformatf("checked: lookups %s at an invalidate on engines %b filled no line, and after X and L were reused every engine found the new value",
+                   where, engines_earlier));
   endtask
 
   // eight trees for bursts of twelve lookups in every engine, whose cached lines never meet and pair up 4 apart across
@@ -1400,6 +1539,8 @@
 
   task automatic test_regs();
     bit [31:0] data;
+    bit [31:0] fills_event;
+    bit [31:0] fills_done;
     bit        error;
     int        waits;
     lookup_c   l;
@@ -1521,27 +1662,34 @@
     clear_counters();
     check_counters("counter clear");
 
-    // an invalidate while reads of inner nodes are outstanding (R8)
+    // an invalidate while reads of inner nodes are outstanding in every slot and one lookup of each engine waits in
+    // its context queue (R8)
     steps_exact = 1'b0;
     invalidate();
     path_inner(2, inner);
     foreach (inner[i]) hold_address[inner[i]] = 1'b1;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8 * (SLOTS + 1); i++) begin
       l = submit(pick_key(2), 3'd2, MODE_EITHER);
       l.other_at_completion = 1'b1;
       old_lookups.push_back(l);
     end
     while (qm_queue.size() > 0) @(posedge core_clk);
-    wait_held(24);
+    wait_held(8 * SLOTS);
     send_first_beats();
     rebuild_leaves(2, 64'h0000_0000_0038_0000);
     reg_write(REG_COMMAND, 32'h1);
-    wait_cycles(30);
+    reg_read(REG_FILLS, fills_event);
     release_all();
     wait_quiet();
+    wait_cycles(8);
+    reg_read(REG_FILLS, fills_done);
+    if (fills_done != fills_event) begin
+      fail($sformatf("FILLS rose from %0d to %0d after an invalidate, with only lookups running that were in the engines at the event",
+                     fills_event, fills_done));
+    end
     for (int i = 0; i < 96; i++) l = submit(pick_key(2), 3'd2, MODE_EXACT);
     wait_quiet();
-    note("checked: inner-node reads issued before an invalidate set no line valid (R8)");
+    note("checked: no lookup in the engines at an invalidate, in a slot or in the context queue, set a line valid, and no later lookup found an image read before it (R8)");
 
     // root write with lookups waiting and in flight on a tree rebuilt in place
     old_lookups.delete();
@@ -1831,10 +1979,71 @@
       reg_expect(REG_LIMITS, LIMITS_RESET, $sformatf("LIMITS after a core reset at offset %0d of a write", offset));
       reg_expect(REG_CONTROL, 32'h1, "CONTROL after a core reset in a crossing");
     end
+    cut_accesses();
     recommit();
     traffic(60, 0, 4);
     wait_quiet();
-    note("checked: core reset alone, in traffic, at 16 cycles, in each core cycle of a write crossing; AHB and lookups right after (R6)");
+    note("checked: core reset alone, in traffic, at 16 cycles, in each core cycle of a write crossing, reads and writes cut by it; AHB and lookups right after (R6)");
+  endtask
+
+  // an access whose address phase is sampled at fab edge 0, with core_rst_n falling the given time after that edge
+  task automatic cut_access(input bit write, input bit [11:0] offset, input bit [31:0] wdata, input real delay,
+                            output bit [31:0] rdata, output bit error);
+    int waits;
+    fork
+      ahb_transfer(write, {20'h0, offset}, wdata, 3'd2, 2'b10, 3'd0, rdata, error, waits);
+      begin
+        wait (ahb_hsel === 1'b1);
+        @(posedge fab_clk);
+        core_reset(16, delay);
+      end
+    join
+    wait_up();
+  endtask
+
+  // core_rst_n falls 0 to 13.5 core cycles after the address phase of a read of STATUS, LOOKUPS or LIMITS, each
+  // holding a value other than its reset value, and after that of a write of LIMITS
+  task automatic cut_accesses();
+    bit [11:0] offsets [3];
+    bit [31:0] values [3];
+    string     names [3];
+    int        okay [4];
+    bit [31:0] data;
+    bit        error;
+    real       delay;
+
+    offsets = '{REG_STATUS, REG_LOOKUPS, REG_LIMITS};
+    values = '{32'h0000_0003, 32'd3, 32'h0000_C685};
+    names = '{"STATUS", "LOOKUPS", "LIMITS"};
+    okay = '{0, 0, 0, 0};
+    for (int step = 0; step < 28; step++) begin
+      delay = core_period * real'(step) / 2.0;
+      for (int r = 0; r < 3; r++) begin
+        // three lookups of a tree that the reset left invalid
+        if (r == 1) begin
+          for (int i = 0; i < 3; i++) void'(submit(rand64(0), 3'd0, MODE_EXACT));
+          wait_quiet();
+        end
+        if (r == 2) set_limits(8'h85, 8'hC6);
+        cut_access(1'b0, offsets[r], 32'h0, delay, data, error);
+        if (!error && data != values[r]) begin
+          fail($sformatf("read of %s cut by a core reset %0.1f core cycles after its address phase: OKAY with %h, expected %h or ERROR",
+                         names[r], real'(step) / 2.0, data, values[r]));
+        end
+        if (!error) okay[r]++;
+      end
+
+      // the write is undone by the reset, whatever the response
+      if (step % 2 == 0) begin
+        set_limits(8'h0F, 8'h0F);
+        cut_access(1'b1, REG_LIMITS, 32'h0000_5A3C, delay, data, error);
+        if (!error) okay[3]++;
+        reg_expect(REG_LIMITS, LIMITS_RESET, $sformatf("LIMITS after a write cut by a core reset %0d core cycles after its address phase",
+                                                       step / 2));
+      end
+    end
+    note($sformatf("reads cut by a core reset: OKAY for STATUS %0d, LOOKUPS %0d, LIMITS %0d of 28; writes of LIMITS OKAY %0d of 14",
+                   okay[0], okay[1], okay[2], okay[3]));
   endtask
 
   task automatic test_fab_reset();
