@@ -62,6 +62,8 @@ set clock_trunk_cells {
 set clock_run_step 120
 set clock_run_cluster 30
 set clock_delay_cell BUFx4_ASAP7_75t_L
+# the sizes that the last stage before the north partitions' pins may take (flow/top/top.tcl, balance_taps)
+set clock_pin_stage_cells {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # delay of one such stage at the slow corner, as the tree's first timing read it (25.9 ps in t27)
 set clock_stage_delay 27
 # the timer reads the top's arrivals under the constraints' late cell derate, and the partition's latency from its
@@ -89,10 +91,11 @@ set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
 # better in the flow (make port-correlation, runs/top_closure.rst)
 set pad_setup_margin 10
-# hold into the fab_clk registers reads up to 24.6 ps worse in shift at FF on sign-off's parasitics than on the
-# flow's (the AHB-Lite inputs in make port-correlation, t31, against 1 to 8 ps on the other inputs), and the scan
-# link and reset input into its reset synchronizer missed by 6.6 ps at sign-off (t32), so its ends are padded further
-set fab_hold_margin 30
+# hold into the fab_clk registers reads worse in shift at FF on sign-off's parasitics than on the flow's, since
+# sign-off reads the scan_clk run to the fab_clk mux slower: up to 24.6 ps on the AHB-Lite inputs in t31 (against
+# 1 to 8 ps on the other inputs), and up to 39.8 ps on the reset synchronizer's scan link in t40, where the run
+# read 51 ps later, so these ends are padded further
+set fab_hold_margin 45
 # what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
 set hold_trim_reserve 3
 set hold_buffer_percent 40

@@ -655,7 +655,10 @@ proc build_clock_trunk {masters} {
         set east [[$block findInst u_engine[expr {$pair + 1}]] getBBox]
         set channel [expr {([$west xMax] + [$east xMin]) / 2.0 / $units + ($column % 2 ? 2.0 : -2.0)}]
 
-        set branch [clock_cell [dict get $masters branch] clock_branch_$column $channel $north_y]
+        # the branch stands level with the trunk, so that the trunk runs straight along the north edge: with the
+        # branch at the strip, the router was free to turn down early and ran the east trunk through the strip's
+        # signals, 41.5 fF against 24 fF (t36)
+        set branch [clock_cell [dict get $masters branch] clock_branch_$column $channel $root_y]
         [$branch findITerm A] connect [lindex $trunk_nets [expr {$column < 2 ? 1 : 2}]]
         set branch_net [clock_net $branch clock_branch_$column]
         lappend trunk_nets $branch_net
@@ -1013,13 +1016,35 @@ proc balance_taps {balanced stage_master pin_stage_delay} {
     set south [expr {[tcl::mathop::+ {*}[lrange $pin_arrivals 4 7]] / 4.0}]
     set stages [expr {int(round(($south - $north) / $pin_stage_delay))}]
     if {$stages > 0} {
+        set last {}
         for {set column 0} {$column < 4} {incr column} {
             set buffer [[ord::get_db_block] findInst clock_pin_$column]
             for {set index 0} {$index < $stages} {incr index} {
-                chain_stage $buffer A $stage_master $index
+                set stage [chain_stage $buffer A $stage_master $index]
             }
+            lappend last $stage
         }
         estimate_parasitics -placement
+
+        # the last north stage takes the size that best meets the south pins, since one stage of the delay cell
+        # is coarser than the difference (north 245.2 and south 267.3 ps before it in t37, the north pins 6 ps
+        # late after routing)
+        set best ""
+        foreach master $::clock_pin_stage_cells {
+            foreach stage $last {
+                $stage swapMaster [[ord::get_db] findMaster $master]
+            }
+            set arrivals [lmap engine {0 1 2 3 4 5 6 7} {get_property [get_pins u_engine$engine/clk] arrival_max_rise}]
+            set gap [expr {abs([tcl::mathop::+ {*}[lrange $arrivals 0 3]] - [tcl::mathop::+ {*}[lrange $arrivals 4 7]]) / 4.0}]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $master]
+            }
+        }
+        foreach stage $last {
+            $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        }
+        puts [format "clock balance: the last north stage in %s, %.1f ps between the north and south means" \
+            [lindex $best 1] [lindex $best 0]]
         set pin_arrivals {}
         set pin_slews {}
         for {set engine 0} {$engine < 8} {incr engine} {
