@@ -14,12 +14,30 @@ import concurrent.futures
 import sys
 from pathlib import Path
 
-from netlist import NetlistError, run_name
+from netlist import NetlistError, read_netlist, run_name
 from session import SessionError, run_session
 
 
 def group_of(port):
     return "scan_in" if port.startswith("scan_in") else "data"
+
+
+# partition inputs that the top drives from a tie cell or a constant carry no data, so no floor applies to them
+def tied_inputs(top_netlist, instances):
+    modules = read_netlist(top_netlist)
+    top = modules.get("btree_top")
+    if top is None:
+        raise NetlistError(f"{top_netlist}: no module btree_top")
+    tied_nets = {bit for cell, _, pins in top.instances if cell.startswith("TIE")
+                 for bits in pins.values() for bit in bits}
+    tied = set()
+    for cell, name, pins in top.instances:
+        if name not in instances:
+            continue
+        for port, bits in pins.items():
+            if len(bits) == 1 and (bits[0].startswith("'") or bits[0] in tied_nets):
+                tied.add((name, port))
+    return tied
 
 
 def main():
@@ -43,6 +61,7 @@ def main():
         for _, top_sdc, engine_sdc in args.mode:
             run_name(top_sdc)
             run_name(engine_sdc)
+        tied = tied_inputs(args.top_netlist, args.instances)
     except NetlistError as error:
         print(f"FAIL input_floor: cannot run: {error}")
         sys.exit(1)
@@ -89,8 +108,18 @@ def main():
             faults.append(f"{name}: {error}")
             continue
         _, pins = assumed[engine_sdc]
+        tied_pins = {f"{instance}/{pins[port][0]}" for instance, port in tied if port in pins}
+        skipped = 0
         for words in checks.get("missing", []):
-            faults.append(f"{name}: no {words[0]} in the flat netlist")
+            if words[0] in tied_pins:
+                skipped += 1
+            else:
+                faults.append(f"{name}: no {words[0]} in the flat netlist")
+        if skipped != len(tied_pins):
+            faults.append(f"{name}: {len(tied_pins)} tied partition inputs, {skipped} of them without data")
+        if tied_pins:
+            ports = sorted({port for _, port in tied if port in pins})
+            print(f"input_floor {name}: {skipped} partition inputs tied by the top, no floor applies: {' '.join(ports)}")
         worst = {}
         seen = 0
         for instance, port, actual in checks.get("actual", []):
@@ -102,7 +131,7 @@ def main():
             group = group_of(port)
             if group not in worst or spare < worst[group][0]:
                 worst[group] = (spare, f"{instance}/{port}", float(actual), pins[port][1])
-        expected = len(pins) * len(args.instances)
+        expected = len(pins) * len(args.instances) - len(tied_pins)
         if seen != expected:
             faults.append(f"{name}: {seen} of {expected} partition inputs measured")
         for group, (spare, where, actual, budget) in sorted(worst.items()):
