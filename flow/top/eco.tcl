@@ -182,9 +182,7 @@ set trimmed [trim_hold_buffers $eco_hold_margin $eco_setup_margin]
 lappend trimmed {*}[trim_hold_surplus $eco_hold_margin $hold_trim_reserve]
 lassign [pad_hold_ends $eco_hold_margin $pad_setup_margin $hold_pad_cells] padded pad_nets
 lassign [pad_hold_ends $fab_hold_margin $pad_setup_margin $hold_pad_cells [all_registers -clock fab_clk -data_pins]] \
-    fab_padded fab_pad_nets
-lappend padded {*}$fab_padded
-lappend pad_nets {*}$fab_pad_nets
+    padded pad_nets
 if {[llength $trimmed] || [llength $padded]} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $padded} {

@@ -91,10 +91,10 @@ set hold_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # failing setup, timed by the flow's extraction and again by sign-off's parasitics, none read more than 7.6 ps
 # better in the flow (make port-correlation, runs/top_closure.rst)
 set pad_setup_margin 10
-# hold into the fab_clk registers reads worse in shift at FF on sign-off's parasitics than on the flow's, since
-# sign-off reads the scan_clk run to the fab_clk mux slower: up to 24.6 ps on the AHB-Lite inputs in t31 (against
-# 1 to 8 ps on the other inputs), and up to 39.8 ps on the reset synchronizer's scan link in t40, where the run
-# read 51 ps later, so these ends are padded further
+# hold into the fab_clk registers from ports and core_clk registers reads worse in shift at FF on sign-off's
+# parasitics than on the flow's, since sign-off times the scan_clk run to the fab_clk mux slower: up to 24.6 ps on
+# the AHB-Lite inputs in t31, and up to 39.8 ps on the reset synchronizer's scan link in t40, whose capture clock
+# came 51 ps later against 14 ps on its launch, so these ends are padded further
 set fab_hold_margin 45
 # what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
 set hold_trim_reserve 3
