@@ -1553,3 +1553,164 @@ Later (commits e85c6e9 and 4192f6b), for E6 and F5:
   exact floor (``runs/engine_closure.rst``, ``runs/top_closure.rst``).
 - The setup loss into the read arbiter (E6) is not seen on t33: flat on sign-off's parasitics, setup from the
   partitions into the read arbiter is +182.2 ps.
+
+Review of the cache invalidate and register reset mends (commit d034b80)
+------------------------------------------------------------------------
+
+Two defects were found in simulation of release 1.4's RTL. After ``COMMAND.CACHE_INVALIDATE``, a lookup already in
+an engine set its fill permit again at its next read issue and could fill a node's line from memory that software
+was about to free, so a later lookup on that engine returned the freed node's data. A core reset in the first
+cycles of an AHB-Lite read crossing rewrote the held read data with reset values while the slave could still load
+it, so the read ended OKAY with them. The mend sends every table event to the engines as the root-write event,
+holds the engines' ``disp_invalidate`` low, and qualifies the register file's access with the core reset. The
+partition is unchanged.
+
+The review read the RTL of the change, ran the twelve bench runs and two directed cases of its own on the change and
+on release 1.4's RTL, ran the cache pipeline model with two planted faults, and timed a tie-driven input in a small
+netlist. It did not run layout, synthesis, sign-off or gate simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Action
+   * - G1
+     - Neither defect had a test: release 1.4's RTL passes the bench, and the ``regs`` run's invalidate case
+       covers only reads issued before the event.
+     - High
+     - Cases in the ``cache``, ``regs`` and ``core_reset`` runs (commit 0cce698), each seen to fail on release
+       1.4's RTL.
+   * - G2
+     - The new rule holds at every point where a permit is set again or a line claimed: a claim needs the slot
+       not bypassed, the event sets the bypass mark ahead of a context load and clears the permit ahead of an
+       issue, and a lookup never reaches the engine in the event's cycle. A lookup still in the dispatcher at the
+       write is dispatched after the event and reads only after it.
+     - Note
+     - None.
+   * - G3
+     - ``own-input-floor`` would count the tied ``disp_invalidate`` as a partition input with no arrival and fail.
+     - Medium
+     - The check lists the partition inputs that the top drives from a tie cell or a constant and applies no
+       floor to them; any other input without an arrival still fails.
+   * - G4
+     - Several sentences of the specification, interface and integration notes were wrong or unclear after the
+       change (``disp_tree`` with an event, the register table's invalidate, the hit in the event's cycle, the
+       software order for freeing node memory, the south strip's wire count).
+     - Medium
+     - Corrected in the same documents.
+   * - G5
+     - The engines' invalidate-only logic is constant in the top's simulation, so a mutant there may survive at
+       the top.
+     - Medium
+     - The function checks of both levels were run on the change: mutants pass at both.
+   * - G6
+     - The top's netlist changes (four column registers fewer, eight tied partition inputs), so the top must be
+       laid out and signed off again.
+     - High
+     - Runs t36 to t41 (``runs/top_closure.rst``) and the review below.
+   * - G7
+     - The root-write event does nothing in the engine that an invalidate must not do: no counter, event
+       output, tree field or restart reads it.
+     - Note
+     - None.
+   * - G8
+     - After an invalidate every lookup in flight reads the rest of its path from the transport, as after a root
+       commit.
+     - Note
+     - The integration notes say so.
+   * - G9
+     - The tied pin leaves a few faults at the top untestable, and the partition keeps an input that this top
+       does not use.
+     - Note
+     - Left for the next hardening of the partition.
+   * - G10
+     - The reset mend is complete for this crossing. That no access is performed twice after a reset rests on
+       the minimum core reset of 16 cycles, in which the slave drops its request.
+     - Note
+     - None.
+   * - G11
+     - The model change is sound: a root write without the bypass mark, and the engine's invalidate marking
+       lookups without the bypass, both fail the new fill check.
+     - Note
+     - The first fault is listed in :doc:`verification`.
+
+Review of the top's clock change for the mended RTL (t41, commit 5a4d841)
+-------------------------------------------------------------------------
+
+On the mended RTL the router ran the east trunk through the north strip (t36), and the top's flow was changed: each
+column's branch buffer stands level with the trunk at the north edge, the last stage before the north partitions'
+pins is sized in the tree stage to meet the south pins, and the ``fab_clk`` ends are padded to 45 ps in place of 30.
+The review read the change, the flow's other stage scripts, the logs and reports of t33, t37, t40 and t41, and
+sign-off's slack results of t40 and t41. It ran read-only timer sessions on the routed databases, swapping the north
+stages in place, and compared the flow's extraction with sign-off's parasitics net by net. It ran no layout or
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Action
+   * - H1
+     - The ECO's pad step already returns every pad of its calls so far, so the change to its second call fixed
+       nothing.
+     - Medium
+     - Taken back; the run record no longer claims a defect.
+   * - H2
+     - The branch at the trunk's height removes the router's choice of where the trunk turns down: on t41 both
+       trunks are straight M6 runs of 185 and 188 um, and the four branch inputs come at 135.5 to 136.7 ps. It
+       rests on the router taking the straight route, which nothing checks.
+     - Note
+     - A check of the trunk's length against its span is left as a follow-up.
+   * - H3
+     - The 43 um drop moves from the trunk nets to the branch nets, so the clock wire does not grow. Slews rise
+       at the branch's loads (53 to 57 ps at the north loads, 100 to 109 ps at the south ones, against 26 to
+       28 and 70 to 78 ps on t33) and stay within the kit's 320 ps and the flow's 150 ps. Nothing else in the flow
+       depends on the branch's height.
+     - Note
+     - None.
+   * - H4
+     - Sizing the north stage on the tree's estimates picked ``BUFx3``. Swapped in place on t41's routed wires,
+       ``BUFx5`` or ``BUFx8`` would leave a pin spread of 5.6 ps against 9.9 ps on the flow's extraction (7.1 or
+       6.0 ps against 11.8 ps on sign-off's parasitics). The estimates ran about 4 ps off, more than the
+       difference between two sizes.
+     - Medium
+     - Open: sizing the stage on routed wires, without rerouting the branch, and per column.
+   * - H5
+     - Every size in the list is LVT and on the cell list; the stages drive under 3 fF with output slews of 12 to
+       21 ps.
+     - Note
+     - None.
+   * - H6
+     - The block skew of 49.9 ps (flow's extraction) passes by 0.1 ps: ``u_engine4``'s pin stands 5.7 ps above the
+       pins' mean, and the earliest register, in the group of ``clock_feed_1_south``, 19.0 ps below the aim. On
+       sign-off's parasitics of t41 it reads 49.6 ps.
+     - Medium
+     - Recorded as met with no margin. One more delay stage on the two early groups would give about 45 ps, not
+       run.
+   * - H7
+     - On t40 the ``fab_clk`` ends launched by ``fab_clk`` registers read alike in the flow and at sign-off (median
+       0.4 ps), and only those launched by ports (median 27.3 ps) and ``core_clk`` registers (29.0 ps) read worse.
+       The 45 ps margin pads all of them: 176 of the 358 added pads are on ``fab_clk``-to-``fab_clk`` ends.
+     - Medium
+     - Open: the larger margin for ends launched by ports and ``core_clk`` registers alone. The cost on t41 is
+       about 15 um2 of ``BUFx2`` and 60 ps of the ``fab_clk`` setup slack (+411.0 ps).
+   * - H8
+     - The settings' comment gave the capture clock's 51 ps as the cause; the launch is 14 ps later too.
+     - Low
+     - Reworded.
+   * - H9
+     - The two extractions agree within 1% on resistance; the ``scan_clk`` run's M6 nets along the strips carry 6 to
+       18 fF of coupling, and their wire delays read 2 to 11 ps slower at sign-off.
+     - Medium
+     - Open: route the ``scan_clk`` run clear of the strips' buses, then derive the margin from a measured
+       correlation.
+   * - H10
+     - The specification's Clock tree and the integration notes' Clocks section described t33.
+     - Medium
+     - Corrected to t41.

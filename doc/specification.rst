@@ -934,11 +934,14 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the north edge, beside the response pin
-register and the read arbiter. Its trunk runs east and west along the north strip.
-Each column has one branch. The branch serves the column's north-strip registers and
-the north engine's clock pin, drops down the vertical channel on the side of the
-column towards the die centre, serves the south engine's clock pin from the row
-channel, and ends at the column's south-strip registers. Each path between a column
+register and the read arbiter. Its trunk runs east and west along the north edge to
+each column's branch buffer, which stands level with it, so that the trunk is one
+straight run. The branch drops down the vertical channel on the side of the column
+towards the die centre. It serves the column's north-strip registers and the north
+engine's clock pin from the strip, the south engine's clock pin from the row channel,
+and ends at the column's south-strip registers. The north engine's pin buffer has a
+delay stage in front of it, because the south pin's run down the channel is longer,
+and the stage takes the size that best meets the south pins in the tree stage. Each path between a column
 register and its two engines therefore shares most of its clock path. The top's tree
 is balanced to each partition's clock latency as stated by its timing view.
 
@@ -986,22 +989,22 @@ The latency splits between the levels as follows, at the slow corner.
      - 273.6 ps
      - e10, latest flop, skew 37.9 ps
    * - Partition latency stated by its timing view
-     - 214.3 to 262.9 ps
-     - e10 views, at the pins' 45.8 ps slew
+     - 214.4 to 263.0 ps
+     - e10 views, at the pins' 46.0 ps slew
    * - Top, ``core_clk`` pin to the partition clock pins
-     - 272.6 to 275.9 ps
-     - t33, balance stage, routed
+     - 266.2 to 275.9 ps
+     - t41, balance stage, routed
    * - Top registers, aimed at the partition pin plus the view's latency
-     - 522.9 ps
-     - t33, balance stage
+     - 519.6 ps
+     - t41, balance stage
    * - Block, every ``core_clk`` register
-     - 507.2 to 550.3 ps
-     - t33, skew 43.1 ps
+     - 500.6 to 550.5 ps
+     - t41, skew 49.9 ps
 
 With 274 ps inside a partition, the 500 ps insertion target leaves the top about
 226 ps from its pin to the partition pins, against the 276 ps that the route from the
-middle of the north edge to the far partitions takes in LVT. The skew target is met
-and the insertion target stays open.
+middle of the north edge to the far partitions takes in LVT. The skew target is met,
+by 0.1 ps in t41, and the insertion target stays open.
 
 The 5% derates act on the whole latency. A path loses the late derate on its
 launching clock and the early derate on its capturing clock, except on the part of

@@ -82,8 +82,8 @@ Each run is selected with ``+test=NAME`` and takes a seed. ``make bench`` makes 
 twelve runs below in Verilator (``random`` twice, with seeds 1 and 2, the second with
 a ``fab_clk`` period of 4.1 ns), each from a random initial register state. The same
 runs are made in the simulator, which starts ``core_reset`` and ``both_reset`` from a
-random state. All twelve pass in both, and the Verilator runs of commit 79476d6 took
-34.3 s of wall time together.
+random state. All twelve pass in both, and the Verilator runs of commit 0cce698 took
+22.7 s of wall time together.
 
 .. list-table::
    :header-rows: 1

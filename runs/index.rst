@@ -73,6 +73,12 @@ e12    e85c6e9    input hold budget 38 ps, scan_in 30      ECO       +48.4      
 t35    e85c6e9    top on e12's views                       sign-off  +18.1      0         +3.4      --    skew 57.1, not taken
 rel    4192f6b    release 1.4, partition, --release        sign-off  +145.1     0         +7.8      pass  SIGNOFF PASS
 rel    4192f6b    release 1.4, top, --release              sign-off  +22.5      0         +3.0      pass  SIGNOFF PASS
+t36    --         mended RTL, release 1.4's flow           sign-off  +22.0      0         -10.3     --    skew 61.0, east trunk
+t37    --         branches level with the trunk            sign-off  +18.2      0         -4.6      --    skew 52.6
+t38    --         t37, pins resized after routing          ECO       +15.1      0         +8.3      0     skew 67.1, not taken
+t39    --         t37, pins' flavour trimmed               ECO       +13.3      0         +2.2      0     skew 57.3, not taken
+t40    --         t37, last north stage sized              sign-off  +24.7      0         -3.5      --    skew 49.9, fab_clk ends
+t41    5a4d841    t40, fab_clk ends padded to 45 ps        sign-off  +24.7      0         +4.8      --    skew 49.9, 4,015 bufs
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
