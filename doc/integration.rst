@@ -20,7 +20,8 @@ Pins
 ----
 
 Pins sit on a pitch of 0.192 um, on M5 on the north and south edges and on M4 on the
-east and west edges. Positions are pin centres in the routed layout of t33.
+east and west edges. Positions are pin centres in the routed layout of t41, the same as
+in t33.
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +94,10 @@ Clocks
 runs west along the north strip to the core clock mux, three stages from the pin, and
 on down the middle channel and west along the south strip to the fab clock mux, four
 stages more. In the test modes the core clock mux's ``scan_clk`` input is reached
-123 ps after the pin at FF and 171 ps at SS, and the fab clock mux's 298 and 405 ps
-(t33, earliest arrivals). The ``fab_clk`` tree carries no delay stages. In ``func`` its
-registers are reached 218 to 255 ps after the ``fab_clk`` pin at SS and 136 to 158 ps
-at FF, and in the test modes the long ``scan_clk`` run to its mux brings them near
+125 ps after the pin at FF and 174 ps at SS, and the fab clock mux's 309 and 419 ps
+(t41, earliest arrivals on the flow's extraction). The ``fab_clk`` tree carries no
+delay stages. In ``func`` its registers are reached 259 to 261 ps after the ``fab_clk``
+pin at SS and 162 to 164 ps at FF (t41, latest arrivals), and in the test modes the long ``scan_clk`` run to its mux brings them near
 the time of the core registers. ``fab_clk`` is asynchronous
 to ``core_clk`` and needs no phase relation to it.
 
@@ -181,8 +182,8 @@ around their mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
      - 43.4
 
 The largest slew at a register clock pin is 28.3 ps at TT (t33). Across the whole
-block, partition flops included, the project's clock script measured 550.3 ps of
-insertion and 43.1 ps of skew at SS on t33, against targets of 500 ps and 50 ps.
+block, partition flops included, the project's clock script measured 550.5 ps of
+insertion and 49.9 ps of skew at SS on t41, against targets of 500 ps and 50 ps.
 The chip's clock tree must therefore be balanced against the latency that the block's
 timing views state for each clock pin, not against the target.
 

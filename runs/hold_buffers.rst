@@ -223,3 +223,24 @@ there, from its setup repair alone. At the top, input ports still take most of t
 trim leaves 3,439 buffers where 3,356 whole ones reach the margin, against 4,658 and 4,044 in t24. The partition's
 own ECO does not trim, and its groups across the tree keep 3,227 buffers where 1,804 reach the margin: 930 of them
 would go if no capture came later than its launch.
+
+The top on the mended RTL (t41)
+-------------------------------
+
+``make hold-causes-top`` on the build of t41 (flow of commit 5a4d841, rebuilt byte for byte by commit 48f1fab),
+with the partition of e10, whose count above stands. The ECO pads the ``fab_clk`` ends to 45 ps in place of 30 ps
+(``runs/top_closure.rst``, t36 to t41).
+
+=================================  ==================  ==================
+cause                              top, t33            top, t41
+=================================  ==================  ==================
+input port to register             3,439 (3,356)       2,985 (2,877)
+register to output port            2 (0)               1 (0)
+register to register               744 (537)           1,029 (610)
+all, buffers (needed)              4,185 (3,893)       4,015 (3,487)
+=================================  ==================  ==================
+
+Of t41's register-to-register buffers, 26 (5 needed) feed partition inputs and 113 (24 needed) sit between the
+``column 1 south feed`` registers and the ``fab_clk`` tree, where the 45 ps margin pads ends that launch from
+``core_clk`` registers. Input ports take 2,403 buffers into the ``column 1 north feed`` group alone, set by
+``shift`` at FF.
