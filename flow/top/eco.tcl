@@ -183,6 +183,7 @@ lappend trimmed {*}[trim_hold_surplus $eco_hold_margin $hold_trim_reserve]
 lassign [pad_hold_ends $eco_hold_margin $pad_setup_margin $hold_pad_cells] padded pad_nets
 lassign [pad_hold_ends $fab_hold_margin $pad_setup_margin $hold_pad_cells [all_registers -clock fab_clk -data_pins]] \
     padded pad_nets
+lassign [pad_hold_ends $scan_in_hold_margin $pad_setup_margin $hold_pad_cells [get_pins u_engine*/scan_in*]] padded pad_nets
 if {[llength $trimmed] || [llength $padded]} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $padded} {

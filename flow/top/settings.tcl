@@ -96,6 +96,10 @@ set pad_setup_margin 10
 # the AHB-Lite inputs in t31, and up to 39.8 ps on the reset synchronizer's scan link in t40, whose capture clock
 # came 51 ps later against 14 ps on its launch, so these ends are padded further
 set fab_hold_margin 45
+# the partitions' scan_in pins: the partition's constraints take their data no sooner than 30 ps after its
+# reference clock, and on t41 u_engine7/scan_in[1] held +25.7 ps at the top (shift, FF, the flow's extraction)
+# while its data came 0.1 ps before that budget (own-input-floor), so these ends are padded further
+set scan_in_hold_margin 35
 # what the routed top's trim of surplus hold buffers leaves above the hold margin, for the merged nets' new wires
 set hold_trim_reserve 3
 set hold_buffer_percent 40
