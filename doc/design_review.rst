@@ -1714,3 +1714,9 @@ sign-off.
      - The specification's Clock tree and the integration notes' Clocks section described t33.
      - Medium
      - Corrected to t41.
+
+After this review the ECO's pad call was taken back (H1, commit 48f1fab; the top rebuilt from it is t41 byte for
+byte) and the comment reworded (H8). The whole sign-off of t41 with ``--record`` passed, but ``own-input-floor``
+found the top's scan data 0.1 ps before the partition's ``scan_in`` budget at ``u_engine7/scan_in[1]``; the ECO now
+pads the partitions' ``scan_in`` pins to 35 ps of hold (commit ac3b85a, t42), and the check passes with 13.3 ps in
+hand. H4, H7 and H9 stay open.

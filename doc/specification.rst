@@ -659,20 +659,21 @@ against the reference clock, flat at FF on both levels' sign-off parasitics:
      - ``func``
      - ``capture``
      - ``shift``
-   * - Data inputs, t33
-     - 40.5
-     - 40.5
-     - 40.5
-   * - ``scan_in``, from the top's own scan inputs, t33
-     - 35.2
-     - 35.5
-     - 35.5
+   * - Data inputs, t42
+     - 34.4
+     - 34.4
+     - 34.4
+   * - ``scan_in``, from the top's own scan inputs, t42
+     - 44.9
+     - 43.3
+     - 43.3
    * - Budget (minimum input delay)
      - 30
      - 30
      - 30
 
-The budget of 30 ps leaves the top 5.2 ps or more. Run e12 raised it toward the
+The budget of 30 ps leaves the top 4.4 ps or more on t42, whose ECO pads the
+``scan_in`` pins to 35 ps of hold because on t41 their data came 0.1 ps before it. Run e12 raised it toward the
 floors (38 ps, ``scan_in`` 30 ps in ``func``; 37 and 30 ps in ``shift``), and the
 partition padded its inputs less: 3,307 hold buffers against 3,411. The placement's
 repairs read the budget too, so its placement and tree came out otherwise (latest
@@ -1114,15 +1115,15 @@ power is taken, 1% of 0.7 V is 7 mV.
    * - ``btree_top``
      - M9 supply sources to the partitions' M6 straps
      - 2%, 14 mV
-     - VDD 1.29%, VSS 1.42% (t33, release 1.4)
+     - VDD 1.27%, VSS 1.42% (t41)
    * - ``btree_engine``
      - M6 pins to the cells
      - 1%, 7 mV
-     - VDD 0.80%, VSS 0.53% (e10, release 1.4)
+     - VDD 0.80%, VSS 0.53% (e10)
    * - Sum
      -
      - 3%
-     - VDD 2.08%, VSS 1.95%
+     - VDD 2.06%, VSS 1.95%
 
 The top takes the larger share because its grid carries the whole block's current,
 357 mW at the typical corner in the whole sign-off of run t7 (510 mA at 0.7 V), from

@@ -244,3 +244,6 @@ Of t41's register-to-register buffers, 26 (5 needed) feed partition inputs and 1
 ``column 1 south feed`` registers and the ``fab_clk`` tree, where the 45 ps margin pads ends that launch from
 ``core_clk`` registers. Input ports take 2,403 buffers into the ``column 1 north feed`` group alone, set by
 ``shift`` at FF.
+
+t42, the top of release 1.5, repeats t41 with six more pads on the partitions' ``scan_in`` pins (``u_engine6`` and
+``u_engine7``, input port to partition), 4,021 in all; its causes were not counted again.

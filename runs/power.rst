@@ -182,3 +182,33 @@ Against release 1.2's measurement (t24, whose layout release 1.3 repeats), the b
 shorter trees, and the hold buffers 1.20 mW (2.21 mW) for 31,473 buffers in the block against 66,348. The
 partition draws 22.14 mW at TT (22.17 mW); its leakage rose from 0.914 to 0.925 mW with the LVT clock cells. The
 tables are those that ``make power-tables`` wrote from the analysis results and the sign-offs' drops.
+
+The top on the mended RTL (t41, commit 5a4d841)
+-----------------------------------------------
+
+``make power-activity-engine``, ``power-engine``, ``power-activity-top``, ``power-top`` and ``power-tables`` on the
+build of t41 with the partition of e10, with the same window of run ``test=workload`` (6,927 cycles) on the
+testbench of commit 0cce698. The drops are those of the whole sign-offs with ``--record`` of the same builds.
+
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+level         corner  internal mW  switching mW  leakage mW  total mW  SRAMs  clock tree  registers  hold buffers  other logic
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+btree_engine  TT      19.08        2.13          0.925       22.14     76.4%  8.9%        9.5%       0.2%          5.0%
+btree_engine  SS      18.47        1.67          1.105       21.24     79.6%  7.5%        8.0%       0.2%          4.7%
+btree_top     TT      159.52       27.14         7.448       194.11    69.7%  9.5%        10.7%      0.6%          9.4%
+btree_top     SS      153.33       21.39         9.215       183.93    73.6%  8.1%        9.1%       0.5%          8.7%
+============  ======  ===========  ============  ==========  ========  =====  ==========  =========  ============  ===========
+
+====  ===============  ===============  =====  ======  ===============
+rail  btree_engine     btree_top        sum    budget  margin (points)
+====  ===============  ===============  =====  ======  ===============
+VDD   0.80% (5.58 mV)  1.27% (8.87 mV)  2.06%  3%      +0.94
+VSS   0.53% (3.74 mV)  1.42% (9.92 mV)  1.95%  3%      +1.05
+====  ===============  ===============  =====  ======  ===============
+
+btree_engine: build/signoff/btree_engine; VDD pass against 1% at u_node_cache.u_tag_ram1.u_mem (68.203, 113.424); VSS pass against 1% at u_node_cache.u_tag_ram1.u_mem (68.203, 113.424)
+btree_top: build/signoff/btree_top; VDD pass against 2% at u_engine0 (78.027, 270.929); VSS pass against 2% at u_engine4 (77.875, 119.774)
+
+The block draws 194.11 mW at TT against t33's 193.16 mW, and 183.93 mW at SS against 183.01 mW, below release
+1.3's 196.36 mW and 185.17 mW. The partition's figures are unchanged. The tables are those that
+``make power-tables`` wrote.
