@@ -12,15 +12,17 @@ because the top's views and layout refer to it. Signals and clocks use M1 to M7 
 the top and M1 to M6 in the partition. M8 and M9 carry supply only.
 
 The sizes are derived in :doc:`specification`, and the ports, registers and resets
-are defined in :doc:`interface`. The delivered layout is that of release 1.4 (commit
-4192f6b), which holds the partition of run e10 and the top of run t33. Each measured
-figure below names the run or release that made it.
+are defined in :doc:`interface`. The delivered layout is that of release 1.5 (commit
+ac3b85a), which holds the partition of run e10 and the top of run t42. t42 repeats the
+top of t41 but for six hold pads on partition ``scan_in`` pins, so figures measured on
+t41 stand for it where they are named. Each measured figure below names the run or
+release that made it.
 
 Pins
 ----
 
 Pins sit on a pitch of 0.192 um, on M5 on the north and south edges and on M4 on the
-east and west edges. Positions are pin centres in the routed layout of t41, the same as
+east and west edges. Positions are pin centres in the routed layout of t42, the same as
 in t33.
 
 .. list-table::
@@ -93,17 +95,17 @@ Clocks
 ``test_mode`` = 1 switches both clock muxes to ``scan_clk``. The ``scan_clk`` route
 runs west along the north strip to the core clock mux, three stages from the pin, and
 on down the middle channel and west along the south strip to the fab clock mux, four
-stages more. In the test modes the core clock mux's ``scan_clk`` input is reached
-125 ps after the pin at FF and 174 ps at SS, and the fab clock mux's 309 and 419 ps
-(t41, earliest arrivals on the flow's extraction). The ``fab_clk`` tree carries no
-delay stages. In ``func`` its registers are reached 259 to 261 ps after the ``fab_clk``
-pin at SS and 162 to 164 ps at FF (t41, latest arrivals), and in the test modes the long ``scan_clk`` run to its mux brings them near
-the time of the core registers. ``fab_clk`` is asynchronous
-to ``core_clk`` and needs no phase relation to it.
+stages more. In the test modes the core clock mux's ``scan_clk`` input is reached 125
+ps after the pin at FF and 174 ps at SS, and the fab clock mux's 309 and 419 ps (t41,
+earliest arrivals on the flow's extraction). The ``fab_clk`` tree carries no delay
+stages. In ``func`` its registers are reached 259 to 261 ps after the ``fab_clk`` pin
+at SS and 162 to 164 ps at FF (t41, latest arrivals), and in the test modes the long
+``scan_clk`` run to its mux brings them near the time of the core registers.
+``fab_clk`` is asynchronous to ``core_clk`` and needs no phase relation to it.
 
 The partition's timing views state the latency from its ``clk`` pin to its earliest
 and latest register as clock tree path arcs. At an input slew of 50 ps, near the
-46 ps that the flow reads at the partitions' clock pins at SS (t33), the functional
+46 ps that the flow reads at the partitions' clock pins at SS (t41), the functional
 views of e10 give:
 
 .. list-table::
@@ -133,8 +135,9 @@ derates. Its clock buffers are LVT and its clock gates RVT.
 
 At the top the clocks check of sign-off reads the arrival at each of the top's own
 registers, with the partitions timed by their views. The figures below are from the
-whole sign-off of t33. The port skew is the spread of the registers on port paths
-around their mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
+whole sign-off of t41, and release 1.5's sign-off of t42 reads the same. The port skew
+is the spread of the registers on port paths around their mean, and its limit is 5% of
+the period (58.8 ps for ``core_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -146,42 +149,42 @@ around their mean, and its limit is 5% of the period (58.8 ps for ``core_clk``).
      - Port skew (ps)
    * - ``core_clk``, ``func``
      - SS
-     - 489.9
-     - 15.9
+     - 484.5
+     - 17.1
    * -
      - TT
-     - 377.3
-     - 21.6
+     - 374.1
+     - 24.4
    * -
      - FF
-     - 312.4
-     - 24.8
+     - 310.5
+     - 28.6
    * - ``fab_clk``, ``func``
      - SS
-     - 248.5
-     - 2.0
+     - 250.6
+     - 0.7
    * -
      - TT
-     - 190.3
-     - 2.0
+     - 192.2
+     - 0.6
    * -
      - FF
-     - 157.2
-     - 1.8
+     - 158.8
+     - 0.6
    * - ``scan_clk``, ``shift`` and ``capture``
      - SS
-     - 673.0
-     - 22.3
+     - 670.4
+     - 55.2
    * -
      - TT
-     - 532.6
-     - 37.0
+     - 531.7
+     - 65.2
    * -
      - FF
-     - 450.1
-     - 43.4
+     - 450.3
+     - 68.3
 
-The largest slew at a register clock pin is 28.3 ps at TT (t33). Across the whole
+The largest slew at a register clock pin is 29.0 ps at TT (t41). Across the whole
 block, partition flops included, the project's clock script measured 550.5 ps of
 insertion and 49.9 ps of skew at SS on t41, against targets of 500 ps and 50 ps.
 The chip's clock tree must therefore be balanced against the latency that the block's
@@ -254,9 +257,10 @@ counts the partitions' registers, as described under Port windows in
 :doc:`specification`.
 
 Every end of the top meets setup and hold at every mode and corner in its sign-off of
-t33. Timed flat with the partitions of e10, on the parasitics that each level's
-sign-off wrote, every path passes, with a worst setup slack of +15.1 ps at SS in
-``func`` and a worst hold slack of +3.1 ps at FF.
+t42 (release 1.5: setup +24.7 ps at SS in ``func``, hold +4.8 ps at FF). Timed flat
+with the partitions of e10, on the parasitics that each level's sign-off wrote, every
+path passes, with a worst setup slack of +16.1 ps at SS in ``func`` and a worst hold
+slack of +4.8 ps at FF (release 1.5's own checks).
 
 Transport
 ---------
@@ -396,25 +400,25 @@ The static IR limit of 3% is shared between the levels, 2% (14 mV) for the top a
      - VSS
      - Run
    * - ``btree_top``
-     - 1.29%
+     - 1.27%
      - 1.42%
-     - t33 (release 1.4)
+     - t42 (release 1.5)
    * - ``btree_engine``
      - 0.80%
      - 0.53%
-     - e10 (release 1.4)
+     - e10 (release 1.5)
    * - Sum
-     - 2.08%
+     - 2.06%
      - 1.95%
      - against 3%
 
-The drops rest on sign-off's power at TT (353.6 mW for the block in t33 and 42.3 mW
+The drops rest on sign-off's power at TT (354.5 mW for the block in t42 and 42.3 mW
 a partition in e10), which adds the specification's SRAM estimates of 20.6 mW a
 partition to the power that the libraries give.
 
 The power of each level over the sustained workload's measurement window (6,927
 cycles of ``+test=workload``) is recorded in ``runs/power.rst``, on the partition of
-e10 and the top of t33. The top is timed flat, with each partition's netlist and
+e10 and the top of t41. The top is timed flat, with each partition's netlist and
 parasitics in place. The memories count with their typical Liberty view at both
 corners (2.42 mW each), without the SRAM estimates. The shares are of each row's
 total, and the clock tree is the buffers and clock gates that drive only clock nets.
@@ -455,27 +459,27 @@ total, and the clock tree is the buffers and clock gates that drive only clock n
      - 0.2%
    * - ``btree_top``
      - TT
-     - 159.27
-     - 26.47
-     - 7.425
-     - 193.16
-     - 70.1%
-     - 9.4%
-     - 10.8%
+     - 159.52
+     - 27.14
+     - 7.448
+     - 194.11
+     - 69.7%
+     - 9.5%
+     - 10.7%
      - 0.6%
    * - ``btree_top``
      - SS
-     - 153.10
-     - 20.85
-     - 9.064
-     - 183.01
-     - 73.9%
-     - 8.0%
-     - 9.2%
+     - 153.33
+     - 21.39
+     - 9.215
+     - 183.93
+     - 73.6%
+     - 8.1%
+     - 9.1%
      - 0.5%
 
 With the SRAM estimates added as sign-off adds them, the partition comes to 42.7 mW
-and the block to 358.0 mW at TT (calculation: 22.14 + 20.6 and 193.16 + 8 x 20.6).
+and the block to 358.9 mW at TT (calculation: 22.14 + 20.6 and 194.11 + 8 x 20.6).
 The simulation has no cell delays, so glitch power is not counted.
 
 Scan
@@ -592,7 +596,7 @@ In the partition's pin order, ``rsp_data``, ``req_address``, ``req_rkey``,
 Open items and known limits
 ---------------------------
 
-Both levels are signed off (SIGNOFF PASS with the release bars, release 1.4). One of
+Both levels are signed off (SIGNOFF PASS with the release bars, release 1.5). One of
 the project's own figures stays open, and stands in ``signoff/pending``:
 
 .. list-table::
@@ -603,7 +607,8 @@ the project's own figures stays open, and stands in ``signoff/pending``:
      - Figure and cause
    * - Block clock (``own_clock_top``)
      - The skew meets its target of 50 ps, and the insertion delay misses its target
-       of 500 ps at SS (t33, figures under `Clocks`_). The partition's own tree and
+       of 500 ps at SS (t41 and t42, figures under `Clocks`_). The skew meets its
+       target with no margin (49.9 ps). The partition's own tree and
        the top's run from the pin to the partition pins take about half of the
        insertion each, as derived under Clock tree in :doc:`specification`.
 
@@ -631,5 +636,5 @@ These limits of the delivered views and layout are known:
   are tied low. None of these has a timing arc in any view.
 * The SDC files of the views source ``/opt/signoff/sdc.tcl``.
 
-In release 1.4 (t33) the top's DRC check ran on the deck's sample of 585 of the die's
+In release 1.5 (t42) the top's DRC check ran on the deck's sample of 585 of the die's
 2,925 windows and passed, and its electrical check found no pin over its slew limit.

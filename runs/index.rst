@@ -81,16 +81,19 @@ t40    --         t37, last north stage sized              sign-off  +24.7      
 t41    5a4d841    t40, fab_clk ends padded to 45 ps        sign-off  +24.7      0         +4.8      --    skew 49.9, 4,015 bufs
 rec    5a4d841    whole --record, top t41                  sign-off  +24.7      0         +4.8      pass  SIGNOFF PASS
 t42    ac3b85a    partition scan_in pins padded to 35 ps   sign-off  +24.7      0         +4.8      --    input floor, 4,021 bufs
+rel    ac3b85a    release 1.5, partition, --release        sign-off  +145.1     0         +7.8      pass  SIGNOFF PASS
+rel    ac3b85a    release 1.5, top t42, --release          sign-off  +24.7      0         +4.8      pass  SIGNOFF PASS
 =====  =========  =======================================  ========  =========  ========  ========  ====  ======================
 
 Runs marked ``--`` were builds of uncommitted states between two commits; what they decided went into the next
-commit, but for t14, t15, t20 to t23, t25, t26, e10b, e11, e12, t34 and t35, which were not taken (``top_closure.rst``,
-``engine_closure.rst``). Overflow: t7's global routing left 231 gcell edges over the router's reduced capacity, all
-with free tracks. Records: ``engine_closure.rst`` (e1 to e12), ``top_first_pass.rst`` (t1, t2), ``top_closure.rst``
-(t3 to t42 and the releases), ``function.rst`` (bench, coverage and mutants), ``hold_buffers.rst`` (hold buffers by
-cause, t7, release 1.0, t24, e10 and t33), ``views.rst`` (the hand-off views and their read-back), ``power.rst``
-(power and the IR sum, t7 to t33). ``signoff.csv`` holds the figures of the whole sign-offs of both levels with
-``--record`` on the builds of e10 and t33 (rows ``rec``, flow of commit bc52cb0); ``signoff_btree_engine.txt`` and
-``signoff_btree_top.txt`` are excerpts of those two runs. ``signoff_release_1_4.txt`` is an excerpt of release 1.4's run (one ``make signoff
-SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of commit 4192f6b, which rebuilt the layouts of e10 and t33
-byte for byte), with its own checks.
+commit, but for t14, t15, t20 to t23, t25, t26, e10b, e11, e12 and t34 to t40, which were not taken
+(``top_closure.rst``, ``engine_closure.rst``). Overflow: t7's global routing left 231 gcell edges over the router's
+reduced capacity, all with free tracks. Records: ``engine_closure.rst`` (e1 to e12), ``top_first_pass.rst`` (t1,
+t2), ``top_closure.rst`` (t3 to t42 and the releases), ``function.rst`` (bench, coverage and mutants),
+``hold_buffers.rst`` (hold buffers by cause, t7, release 1.0, t24, e10, t33 and t41), ``views.rst`` (the hand-off
+views and their read-back), ``power.rst`` (power and the IR sum, t7 to t41). ``signoff.csv`` holds the figures of
+the whole sign-offs of both levels with ``--record`` on the builds of e10 and t41 (rows ``rec``; the top's flow of
+commit 5a4d841); ``signoff_btree_engine.txt`` and ``signoff_btree_top.txt`` are excerpts of those two runs.
+``signoff_release_1_5.txt`` is an excerpt of release 1.5's run (one ``make signoff SIGNOFF_FLAGS="--release -j 12"``
+on a clean checkout of commit ac3b85a, which rebuilt the layouts of e10 and t42 byte for byte), with its own checks,
+and ``signoff_release_1_4.txt`` of release 1.4's (commit 4192f6b, the layouts of e10 and t33).
